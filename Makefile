@@ -118,6 +118,14 @@ early-taimen_mbx: build/taimen_mbx/1_synth.v
 
 early: $(foreach level,$(ALL_LEVELS),early-$(level))
 
+# The final views of a routed partition replace those in views/, which the top's sign-off and CI
+# read. The rule copies an existing set and never starts a partition's flow.
+publish-views-%:
+	@test -f build/$*/views/$*.lef -a -f build/$*/views/$*_slow.lib -a -f build/$*/views/$*_typical.lib \
+	  -a -f build/$*/views/$*_fast.lib || { echo "no final views of $*"; exit 1; }
+	mkdir -p views/$*
+	cp build/$*/views/$*.lef build/$*/views/$*_slow.lib build/$*/views/$*_typical.lib build/$*/views/$*_fast.lib views/$*/
+
 # CI: the three levels' function checks beside the partitions' flow through placement and the
 # top's synthesis, then the early constraint runs of every level, the partitions' floorplan and
 # scan checks and the four-state reset run. The top's early run reads the partitions' committed

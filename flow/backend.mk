@@ -1,19 +1,22 @@
 cts_inputs = build/$(1)/4_place.odb $(common) flow/cts.tcl flow/sdc/$(1).sdc
 route_inputs = build/$(1)/5_cts.odb $(common) flow/route.tcl flow/sdc/$(1).sdc
-final_inputs = build/$(1)/6_route.odb $(common) flow/final.tcl flow/sdc/$(1).sdc
+eco_inputs = build/$(1)/6_route.odb $(common) flow/eco.tcl flow/sdc/$(1).sdc
+final_inputs = build/$(1)/6_eco.odb $(common) flow/final.tcl flow/sdc/$(1).sdc
 final_views_inputs = build/$(1)/7_final.odb build/$(1)/7_final.spef flow/platform.tcl flow/views.tcl flow/sdc/$(1).sdc
 final_views = $(addprefix build/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib)
 
-.PHONY: cts route final views $(foreach level,$(LEVELS),$(level)-cts $(level)-route $(level)-final $(level)-views)
+.PHONY: cts route eco final views $(foreach level,$(LEVELS),$(level)-cts $(level)-route $(level)-eco $(level)-final $(level)-views)
 
 cts: $(foreach level,$(LEVELS),$(level)-cts)
 route: $(foreach level,$(LEVELS),$(level)-route)
+eco: $(foreach level,$(LEVELS),$(level)-eco)
 final: $(foreach level,$(LEVELS),$(level)-final)
 views: $(foreach level,$(LEVELS),$(level)-views)
 
 define backend_rules
 $(1)-cts: build/$(1)/5_cts.odb
 $(1)-route: build/$(1)/6_route.odb
+$(1)-eco: build/$(1)/6_eco.odb
 $(1)-final: build/$(1)/7_final.odb
 $(1)-views: $(call final_views,$(1))
 
@@ -32,6 +35,20 @@ build/$(1)/6_route.odb: build/$(1)/6_route.inputs
 	LEVEL=$(1) $$(call run,$(1),route) openroad -no_init -exit flow/route.tcl > build/$(1)/6_route.log 2>&1 \
 	  || { tail -20 build/$(1)/6_route.log; exit 1; }
 	@$$(call unmatched,build/$(1)/6_route.log)
+
+# Each round's input is extracted in a session of its own, since extraction drops the router's
+# patches from the database in memory.
+build/$(1)/6_eco.inputs: $(call eco_inputs,$(1)) FORCE
+	@$$(call record,$$@,$(call eco_inputs,$(1)))
+
+build/$(1)/6_eco.odb: build/$(1)/6_eco.inputs
+	for round in 1 2; do \
+	  LEVEL=$(1) ROUND=$$$$round EXTRACT=1 $$(call run,$(1),eco $$$$round extraction) openroad -no_init -exit flow/eco.tcl \
+	    > build/$(1)/6_eco_$$$${round}_extract.log 2>&1 || { tail -20 build/$(1)/6_eco_$$$${round}_extract.log; exit 1; }; \
+	  LEVEL=$(1) ROUND=$$$$round $$(call run,$(1),eco $$$$round) openroad -no_init -exit flow/eco.tcl \
+	    > build/$(1)/6_eco_$$$$round.log 2>&1 || { tail -20 build/$(1)/6_eco_$$$$round.log; exit 1; }; \
+	  $$(call unmatched,build/$(1)/6_eco_$$$$round.log); \
+	done
 
 build/$(1)/7_final.inputs: $(call final_inputs,$(1)) FORCE
 	@$$(call record,$$@,$(call final_inputs,$(1)))
