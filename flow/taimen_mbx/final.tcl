@@ -15,7 +15,20 @@ foreach flavour {L SL} {
 }
 filler_placement $fill_cells
 check_placement -verbose
+
+# global_connect passes over dont_touch cells, which would leave the spare clusters' supply pins
+# open, so they are released for it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch false
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch true
+}
 
 # views
 # The database and the DEF are written ahead of extraction, which drops the router's patches.

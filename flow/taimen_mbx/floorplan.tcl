@@ -261,13 +261,16 @@ foreach local [consume_order u_bank2 8] {
 
 # cores 12 to 15: consume ports beside the south strip, the westmost bank pins highest, and
 # injection ports beside bank 3 in the same order
-set consume_slice [expr {$south_strip / 4}]
+# The consume span starts four rows above the die's south edge, so that no pin touches the
+# southwest corner.
+set consume_low $margin
+set consume_slice [expr {($south_strip - $consume_low) / 4}]
 set injection_slice [expr {$bank_height / 4}]
 set index 0
 foreach local [lreverse [consume_order u_bank3 12]] {
   set core [expr {12 + $local}]
   set pins [consume_pins u_bank3 $core]
-  set low [expr {$index * $consume_slice}]
+  set low [expr {$consume_low + $index * $consume_slice}]
   spread_pins left {M4 M6} [lreverse [lmap pin $pins {lindex $pin 1}]] $low [expr {$low + $consume_slice}]
   set low [expr {$south_strip + $index * $injection_slice}]
   spread_pins left {M4 M6} [core_bits inj $core] $low [expr {$low + $injection_slice}]

@@ -1,6 +1,7 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 set ::clock_tree_built 1
 read_checkpoint $build/5_cts.odb
+source $flow_dir/taimen_mbx/obstacles.tcl
 
 set block [ord::get_db_block]
 
@@ -31,8 +32,10 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
+# Wires up to 300 um are left whole, so that the buses that cross a bank on M7 get no repeater
+# over it, where no row lies. Their slew is mended by sizing the driver.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_design
+repair_design -max_wire_length 300
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
@@ -46,9 +49,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+puts "cells moved out of partitions and the notch: [move_out_of_obstacles]"
+set legal [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+  puts "legalization with the unchanged cells locked failed: $message"
+  detailed_placement
 }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/6_route_congestion_repair.rpt

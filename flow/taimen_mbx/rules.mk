@@ -11,9 +11,12 @@ top_synth_inputs := $(rtl_taimen_mbx) flow/platform.tcl flow/taimen_mbx/synth.tc
 top_floorplan_inputs := build/taimen_mbx/1_synth.v $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/floorplan.tcl
 top_pdn_inputs := build/taimen_mbx/2_floorplan.odb $(settings_taimen_mbx) flow/taimen_mbx/pdn.tcl
 top_place_inputs := build/taimen_mbx/3_pdn.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/place.tcl \
-  flow/taimen_mbx/scan.tcl flow/scan.tcl flow/spares.tcl $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/4_place.odb)
-top_cts_inputs := build/taimen_mbx/4_place.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/cts.tcl
-top_global_route_inputs := build/taimen_mbx/5_cts.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/global_route.tcl
+  flow/taimen_mbx/obstacles.tcl flow/taimen_mbx/scan.tcl flow/scan.tcl flow/spares.tcl $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/4_place.odb)
+top_cts_inputs := build/taimen_mbx/4_place.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/clock.tcl \
+  flow/taimen_mbx/cts.tcl flow/taimen_mbx/cts_balance.tcl flow/taimen_mbx/cts_repair.tcl \
+  flow/taimen_mbx/obstacles.tcl
+top_global_route_inputs := build/taimen_mbx/5_cts.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/global_route.tcl \
+  flow/taimen_mbx/obstacles.tcl
 top_route_inputs := build/taimen_mbx/6_global_route.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/route.tcl
 top_final_inputs := build/taimen_mbx/6_route.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/final.tcl \
   $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/7_final.gds)
@@ -65,10 +68,18 @@ build/taimen_mbx/4_place.odb: build/taimen_mbx/4_place.inputs
 build/taimen_mbx/5_cts.inputs: $(top_cts_inputs) FORCE
 	@$(call record,$@,$(top_cts_inputs))
 
+# The tree, its balance and the repair run in three sessions, since OpenSTA times clock buffers
+# that a session adds with stale delays.
 build/taimen_mbx/5_cts.odb: build/taimen_mbx/5_cts.inputs
 	$(env_taimen_mbx) $(call run,taimen_mbx,cts) openroad -no_init -exit flow/taimen_mbx/cts.tcl \
 	  > build/taimen_mbx/5_cts.log 2>&1 || { tail -20 build/taimen_mbx/5_cts.log; exit 1; }
 	@$(call unmatched,build/taimen_mbx/5_cts.log)
+	$(env_taimen_mbx) $(call run,taimen_mbx,cts balance) openroad -no_init -exit flow/taimen_mbx/cts_balance.tcl \
+	  > build/taimen_mbx/5_cts_balance.log 2>&1 || { tail -20 build/taimen_mbx/5_cts_balance.log; exit 1; }
+	@$(call unmatched,build/taimen_mbx/5_cts_balance.log)
+	$(env_taimen_mbx) $(call run,taimen_mbx,cts repair) openroad -no_init -exit flow/taimen_mbx/cts_repair.tcl \
+	  > build/taimen_mbx/5_cts_repair.log 2>&1 || { tail -20 build/taimen_mbx/5_cts_repair.log; exit 1; }
+	@$(call unmatched,build/taimen_mbx/5_cts_repair.log)
 
 build/taimen_mbx/6_global_route.inputs: $(top_global_route_inputs) FORCE
 	@$(call record,$@,$(top_global_route_inputs))

@@ -1,0 +1,210 @@
+set block [ord::get_db_block]
+
+# The resizer puts the buffers of long wires on their Steiner trees, many of them over a partition
+# or in the notch, where no row lies within reach of the detailed placer. Such cells are first
+# moved just outside the nearest edge of that obstacle that is free of others. Partitions less
+# than 10 um apart count as one obstacle, so that the narrow channel between banks 2 and 3 is no
+# edge to move to. Its few rows are kept for the buffers of nets that run across both banks, such
+# as the buses from the switch to bank 3, which are moved into it straight up or down.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set merged 1
+while {$merged} {
+  set merged 0
+  set count [llength $partition_boxes]
+  for {set i 0} {$i < $count && !$merged} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count && !$merged} {incr j} {
+      lassign [lindex $partition_boxes $i] first_left first_bottom first_right first_top
+      lassign [lindex $partition_boxes $j] second_left second_bottom second_right second_top
+      set gap_x [expr {max($first_left, $second_left) - min($first_right, $second_right)}]
+      set gap_y [expr {max($first_bottom, $second_bottom) - min($first_top, $second_top)}]
+      if {($gap_x < 0 && $gap_y < 10000) || ($gap_y < 0 && $gap_x < 10000)} {
+        set union [list [expr {min($first_left, $second_left)}] [expr {min($first_bottom, $second_bottom)}] \
+          [expr {max($first_right, $second_right)}] [expr {max($first_top, $second_top)}]]
+        set partition_boxes [lreplace [lreplace $partition_boxes $j $j] $i $i $union]
+        set merged 1
+      }
+    }
+  }
+}
+set bank2 [[$block findInst u_bank2] getBBox]
+set bank3 [[$block findInst u_bank3] getBBox]
+set die [$block getDieArea]
+set obstacles [concat $partition_boxes [list [list [$bank2 xMax] [$die yMin] [$die xMax] [$bank2 yMax]]]]
+set channel [list [$bank2 xMin] [$bank3 yMax] [$bank2 xMax] [$bank2 yMin]]
+
+proc in_channel {x y} {
+  lassign $::channel left bottom right top
+  return [expr {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top}]
+}
+
+# Whether the nets of a cell reach both the north side of bank 2 and the south side of bank 3,
+# within 5 um of the banks' width. Nets with an end further west, such as the injection ports of
+# cores 12 to 15, run north in the west strip instead.
+proc crosses_channel {inst} {
+  lassign $::channel left bottom right top
+  set margin 5000
+  set south 0
+  set north 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set points {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend points [lrange [$other getAvgXY] 1 2]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend points [lrange [$bterm getFirstPinLocation] 1 2]
+    }
+    foreach point $points {
+      lassign $point x y
+      if {$x < $left - $margin || $x > $right + $margin} {
+        return 0
+      }
+      if {$y < $bottom} {
+        set south 1
+      } elseif {$y > $top} {
+        set north 1
+      }
+    }
+  }
+  return [expr {$south && $north}]
+}
+
+proc inside {x y} {
+  foreach box $::obstacles {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# The channel takes cells up to 60% of its rows' length in every 5 um of its width, so that
+# the detailed placer can legalize them there. Rows count only where they span the banks' width.
+proc channel_rows {} {
+  lassign $::channel left bottom right top
+  set rows 0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $bottom && [$box yMax] <= $top && [$box xMin] <= $left && [$box xMax] >= $right} {
+      incr rows
+    }
+  }
+  return $rows
+}
+
+proc channel_bin {x} {
+  return [expr {int(($x - [lindex $::channel 0]) / 5000)}]
+}
+
+proc move_out_of_obstacles {} {
+  set moved 0
+  set step 1000
+  set capacity [expr {0.6 * 5000 * [channel_rows]}]
+  set used {}
+  foreach inst [$::block getInsts] {
+    lassign [$inst getLocation] x y
+    if {[in_channel $x $y]} {
+      dict incr used [channel_bin $x] [[$inst getMaster] getWidth]
+    }
+  }
+
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set box [inside $x $y]
+    if {$box eq ""} {
+      continue
+    }
+    lassign $box left bottom right top
+    lassign $::channel channel_left channel_bottom channel_right channel_top
+    set crosses [expr {$x > $channel_left && $x < $channel_right && $bottom < $channel_bottom
+      && $top > $channel_top && [crosses_channel $inst]}]
+    if {$crosses && [in_channel $x $y]} {
+      continue
+    }
+    set bin [channel_bin $x]
+    set width [[$inst getMaster] getWidth]
+    if {$crosses && ([dict exists $used $bin] ? [dict get $used $bin] : 0) + $width <= $capacity} {
+      $inst setLocation $x [expr {($channel_bottom + $channel_top) / 2}]
+      dict incr used $bin $width
+      incr moved
+      continue
+    }
+    set best ""
+    foreach candidate [list [list [expr {$left - $step}] $y] [list [expr {$right + $step}] $y] \
+        [list $x [expr {$bottom - $step}]] [list $x [expr {$top + $step}]]] {
+      lassign $candidate new_x new_y
+      set core [$::block getCoreArea]
+      if {$new_x < [$core xMin] || $new_x > [$core xMax] || $new_y < [$core yMin] || $new_y > [$core yMax]
+          || [inside $new_x $new_y] ne ""} {
+        continue
+      }
+      set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $new_x $new_y]
+      }
+    }
+    if {$best ne ""} {
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# point-to-point nets whose pins lie on both sides of a partition
+# Nets of more than three pins, such as the resets and scan_en, keep their buffer trees.
+proc crossing_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 3} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach box $::partition_boxes {
+      lassign $box left bottom right top
+      if {($y0 < $bottom && $y1 > $top && $x1 > $left && $x0 < $right)
+          || ($x0 < $left && $x1 > $right && $y1 > $bottom && $y0 < $top)} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
