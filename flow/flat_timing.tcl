@@ -51,7 +51,12 @@ if {$level eq "flat"} {
 
 # Only the top's constraints are read, with the sign-off modes' case analysis. The partitions'
 # constraints are not, so the SRAM derate of the bank constraints is repeated here.
+# With trees, the port budgets count from the mean clock arrival at the registers, which the
+# constraints measure only once the tree is marked as built.
 set ::SIGNOFF_MODE $mode
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $flow_dir/sdc/$top.sdc
 if {$level ne "mbx_bank"} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]

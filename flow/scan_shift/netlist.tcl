@@ -19,5 +19,8 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(OUT)
 # wire estimate of a placed database, for timing before extraction
 if {$estimate} {
   source $platform/setRC.tcl
+  # The clock trees are routed on M5 to M7, as the flow estimates them, not at the platform's
+  # 51 ohm/um.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement -spef_file $::env(SPEF)
 }
