@@ -1,8 +1,14 @@
 # Partition views
 
 The abstracts and timing models of `mbx_bank` and `mbx_switch` that the top
-level's sign-off configuration and CI read. They are generated files, written
-by `flow/taimen_mbx/partition_views.tcl` through `make LEVEL-tree-views` from
-each partition's clock tree database (runs bank-cts-1 and switch-cts-1), one
-OpenROAD session per corner. Once a partition is routed, its final views
-(`make LEVEL-views`, from `7_final.odb` and its SPEF) take their place.
+level's sign-off configuration and CI read. They are generated files, one
+OpenROAD session per corner, with the constraints read without
+`set_driving_cell`.
+
+| Partition | Source | Generator | Run |
+|---|---|---|---|
+| `mbx_bank` | final database and its SPEF | `flow/views.tcl` through `make mbx_bank-views`, copied by `make publish-views-mbx_bank` | bank-final-6 |
+| `mbx_switch` | final database after the ECO stage, and its SPEF | `flow/views.tcl` through `make mbx_switch-views`, copied by `make publish-views-mbx_switch` | switch-eco-2 |
+
+A routed partition's final views replace its clock tree views through
+`make publish-views-LEVEL`.
