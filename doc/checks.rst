@@ -165,8 +165,13 @@ figure. The top has no utilization target, and the placed top reads 16.4%.
   explains by contention or by the message ahead of it is left out, and any
   message that the bench reports late without such a cause is a miss.
 
-The last run, on the placed databases and the bench logs of the last bench
-run of all eleven tests, printed the following.
+The last run (targets-s3) read the placed databases of bank-place-5,
+switch-place-7 and top-place-j and the bench logs of the bank's sign-off run
+bank-signoff-1, whose bench is the top's with all eleven tests, and printed
+the following. The one failure, the switch's utilization, stands in
+``signoff/pending``. An earlier run failed on one pin, ``cons_data[2047]``,
+which the pin placer had put at the die's southwest corner. That pin now
+starts four rows above the die's south edge.
 
 .. list-table::
    :header-rows: 1
@@ -179,25 +184,25 @@ run of all eleven tests, printed the following.
      - 52.8%
      - PASS
    * - Utilization ``mbx_switch``, 50% -2/+10 points
-     - 51.6%
-     - PASS
+     - 28.4%
+     - FAIL, listed
    * - Channel between banks 2 and 3, at most 12 um
      - 5.40 um
      - PASS
    * - Pins on their planned sides
-     - 1 misplaced
-     - FAIL
+     - all on their sides
+     - PASS
    * - No pin on the notch edges
      - none
      - PASS
    * - SLVT share ``mbx_bank``, at most 28%
-     - 0.1% (30 of 42,948)
+     - 0.0% (16 of 43,538)
      - PASS
    * - SLVT share ``mbx_switch``, at most 28%
-     - 1.4% (210 of 15,479)
+     - 1.2% (198 of 16,872)
      - PASS
    * - SLVT share ``taimen_mbx``, at most 28%
-     - 0.1% (61 of 41,642)
+     - 1.3% (479 of 36,425)
      - PASS
    * - West strip, 596 wires, at least 18.56 um
      - 19.01 um
@@ -211,14 +216,14 @@ run of all eleven tests, printed the following.
    * - North strip, at least 6.00 um
      - 6.21 um
      - PASS
-   * - Cells ``mbx_bank``, plan 43,300 within 10%
-     - 43,249 (-0.1%)
+   * - Cells ``mbx_bank``, plan 43,700 within 10%
+     - 43,658 (-0.1%)
      - PASS
    * - Cells ``mbx_switch``, plan 12,200 within 10%
      - 12,219 (+0.2%)
      - PASS
-   * - Cells ``taimen_mbx``, plan 28,100 within 10%
-     - 28,060 (-0.1%)
+   * - Cells ``taimen_mbx``, plan 26,300 within 10%
+     - 26,236 (-0.2%)
      - PASS
    * - Store to consume, at most 10 cycles
      - worst 10 of 7,777 messages
@@ -226,12 +231,6 @@ run of all eleven tests, printed the following.
    * - Consume to credit, at most 6 cycles
      - worst 4 of 31 returns
      - PASS
-
-The one failure is ``cons_data[2047]``, which the top's pin placer put in
-the southwest corner of the die (0 to 0.192 um by 0 to 0.024 um on M4). The
-pin belongs on the west edge, and it touches the south edge as well. The
-floorplan check prints the pin with its position, and the row stays a
-failure until the pin placement moves it off the corner.
 
 Flat timing
 -----------
@@ -254,11 +253,23 @@ worst setup and hold path into and out of each copy. The check fails on a
 negative setup or hold slack in any flat session.
 
 Until the final databases exist the check runs on the placed netlists with
-the placement wire estimate and ideal clocks. Each level's own figures then
-equal those of its placement run (bank -3.5 ps, switch -23.2 ps, top
--31.3 ps at slow, ``func``), which shows that the estimate matches the
-flow's. The last run, on the top of top-place-c, printed the following worst
-slacks in ps. Hold is not repaired before the clock tree in any level.
+the placement wire estimate and ideal clocks. With trees
+(``CHECK_CLOCKS=propagated``), each session marks the trees as built before
+it reads the constraints, so that port budgets count from the mean clock
+arrival at the registers, as in sign-off. Without that mark the bank alone
+read -297.2 ps of setup on its ports, against +1.4 ps with it. The checks'
+wire estimate times clock nets on M5, as the flow does.
+
+The last run (flat-s3) read the final netlists and SPEF of both partitions
+(bank-final-6, and the switch of switch-route-3) and the top's clock tree
+database of top-cts-h under the placement estimate::
+
+    make CHECK_DIR=build/checks-final CHECK_ODB_taimen_mbx=build/taimen_mbx/5_cts.odb \
+      CHECK_NETLIST_mbx_bank=build/mbx_bank/7_final.v CHECK_SPEF_mbx_bank=build/mbx_bank/7_final.spef \
+      CHECK_NETLIST_mbx_switch=build/mbx_switch/7_final.v CHECK_SPEF_mbx_switch=build/mbx_switch/7_final.spef \
+      CHECK_CLOCKS=propagated check-flat-timing check-clocks
+
+It printed the following worst slacks in ps.
 
 .. list-table::
    :header-rows: 1
@@ -270,35 +281,43 @@ slacks in ps. Hold is not repaired before the clock tree in any level.
      - Worst setup inside a copy
      - Alone: bank, switch, top setup
    * - slow, ``func``
-     - -511.3
-     - +24.5
-     - ``u_bank0`` -511.3, ``u_bank3`` -180.3, top -31.3
-     - -3.5, -23.2, -31.3
-   * - slow, ``shift``
-     - +570.5
-     - +30.0
-     - ``u_bank0`` +3,189.4
-     - +5,684.1, +5,444.8, +570.5
+     - -2,043.6
+     - -339.7
+     - ``u_bank0`` -2,043.6, ``u_bank3`` -930.7, ``u_switch`` -17.8, top -539.3
+     - +1.4, -16.3, -658.4
    * - fast, ``func``
-     - -282.9
-     - -13.8
-     - ``u_bank0`` -282.9, ``u_bank3`` -31.8
-     - +71.0, +75.8, +53.4
+     - -1,746.5
+     - -302.8
+     - ``u_bank0`` -1,746.5, ``u_bank3`` -640.5, ``u_switch`` +294.4, top -387.0
+     - +76.1, +54.3, -265.9
+   * - slow, ``shift``
+     - -616.1
+     - -200.8
+     - not recorded
+     - +8,853.5, +9,041.6, -650.2
    * - fast, ``shift``
-     - +687.0
-     - -0.0
-     - ``u_bank0`` +3,406.1
-     - +5,815.0, +5,676.9, +687.0
+     - -142.7
+     - -162.9
+     - not recorded
+     - +9,310.8, +9,446.6, -269.9
 
-The flat misses in ``func`` that no level shows alone are scan hops into the
-first scan flop of a bank, whose ``SI`` setup arc in Liberty has no
-condition, so it is timed with ``scan_en`` held at 0. At slow, ``scan_in[0]``
-reaches the first flop of ``u_bank0`` 511.3 ps late (top chain 0 has no top
-segment, so the port drives the bank's chain across the die), and the last
-top flop of chain 3, in lane 0 in band N, reaches the first flop of
-``u_bank3`` 180.3 ps late. The other boundary paths keep the slack of their
-levels, the closest being the switch's bank outputs into ``u_bank3``
-(+2.2 ps). The check therefore fails on the placed design.
+The partitions alone come within a few picoseconds of their sign-off runs
+(bank -4.4 ps and switch -9.5 ps at slow). The flat misses have three
+causes, none of them a partition's own path. The scan hops into the first
+scan flop of a bank are timed in ``func``, since the ``SI`` setup arc has no
+condition: ``scan_in[4]`` into ``u_bank0`` and the last top flop of a chain
+into ``u_bank3``. The buses that cross a partition are held from repair
+until the top's global route, and the placement estimate times them at the
+platform's mean wire resistance: the switch's ``bank_flit`` into ``u_bank3``
+(-518.5 ps) and the top alone (-658.4 ps at slow). Hold misses into the
+banks' consume skids from ``cons_ready`` (-325.3 ps into ``u_bank0``) come
+from the top's input wires under the same estimate. The check fails, and it
+is to be run again on the top's final netlist and SPEF.
+
+While the run was in progress the switch's final netlist and SPEF were
+replaced by those of its ECO stage (switch-eco-2). The clock report and the
+two flat shift sessions started after that and read the switch after the
+ECO; every other session read it before.
 
 Clock report
 ------------
@@ -407,6 +426,62 @@ top's net, and within each copy they spread by 50 to 59 ps at slow and 36 to
      - 31,718.9
      - 28,101.8
      - 32,330.2
+
+The same run as the flat timing above (flat-s3) printed the following at the
+slow corner, in ps, and fails at every boundary. At the fast corner the
+means were 576.2 ps for the top's registers and 617.6, 563.6, 455.5 and
+319.0 ps for banks 0 to 3 and 538.1 ps for the switch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Registers
+     - Mean
+     - Earliest
+     - Latest
+   * - top
+     - 585
+     - 876.7
+     - 858.3
+     - 946.9
+   * - ``u_bank0``
+     - 213
+     - 877.5
+     - 846.7
+     - 882.8
+   * - ``u_bank1``
+     - 213
+     - 832.2
+     - 801.2
+     - 855.3
+   * - ``u_bank2``
+     - 212
+     - 690.3
+     - 659.3
+     - 713.3
+   * - ``u_bank3``
+     - 213
+     - 529.8
+     - 498.8
+     - 552.8
+   * - ``u_switch``
+     - 3,156
+     - 802.5
+     - 788.0
+     - 827.5
+
+The largest differences across a boundary are 368.0 ps into ``u_bank3`` and
+280.4 ps into ``u_switch``. These figures disagree with the top's tree stage,
+which read every partition's registers within 12 ps of the top's 475 ps
+mean, counting a partition at its pin's arrival plus its view's insertion
+delay. Here the registers of banks 0 and 1, whose branches climb over the
+banks to the north edge, arrive about 350 ps later than the stage read, and
+bank 3's, on the shortest branch, about 60 ps later. Both read the top's tree
+under the same M5 clock wire estimate, so the difference lies elsewhere and
+has not been found. Until it is, neither figure is taken as the top's clock
+balance.
 
 Planted faults
 --------------

@@ -216,9 +216,16 @@ M1 are met there, and both Murphi models pass. The workload at SLOTS 128 was
 run before SLOTS was set to 64 and not since. R9 is met by the scan shift
 check (``check-scan``), which shifts every chain of every level on the
 placed netlists. R12 is answered by the first synthesis and the corrected
-sizes of the plan. The floorplan check on the top's placed database finds
-the L outline (409.0 x 702.3 um, notch 195.3 x 411.5 um, 28.0%, R14) and no
-pin on the notch edges, but it fails on one pin, ``cons_data[2047]``, which
-the pin placer put at the die's southwest corner on the south edge. R6's
-grant path has +183.0 ps in top-place-d. The global route of ``taimen_mbx``, which R3 and R11 name, has
-not run yet, so those two rows stay open.
+sizes of the plan. The floorplan check on the top's placed database
+(top-place-g) finds the L outline (409.0 x 702.3 um, notch 195.3 x 411.5 um,
+28.0%, R14), every signal pin on its planned side and no pin on the notch
+edges, and passes. R6's grant path has +183.0 ps in top-place-d.
+
+The top's global route (top-gr-a and top-gr-b, ``runs/top_route.rst``) ran
+with congestion allowed and overflowed over the partitions. It shows no
+overflow in the west strip, the south strip or the channel between banks 2
+and 3, so R3 is met at global route. R11 is not met yet: about 10,000 of the
+remaining horizontal overflow lies in band N around and over the switch,
+where the nets that reach the switch's pins jog sideways on layers that the
+switch blocks. Both rows are to be judged again by the global route that
+reaches detailed routing.

@@ -437,12 +437,12 @@ Hold is not repaired or judged before the clock tree.
 Clock tree, routing and final stages
 ------------------------------------
 
-Three more stages take a placed partition to its final layout, and a fourth
+Four more stages take a placed partition to its final layout, and a fifth
 writes the views that the top reads. Their make rules are in
 ``flow/backend.mk`` and use the same input sums as the stages before them. The
-targets are ``LEVEL-cts``, ``LEVEL-route``, ``LEVEL-final`` and
-``LEVEL-views``, and ``cts``, ``route``, ``final`` and ``views`` for both
-partitions.
+targets are ``LEVEL-cts``, ``LEVEL-route``, ``LEVEL-eco``, ``LEVEL-final``
+and ``LEVEL-views``, and ``cts``, ``route``, ``eco``, ``final`` and ``views``
+for both partitions.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +458,11 @@ partitions.
      - ``flow/route.tcl``
      - ``6_route.odb``, ``6_route_drc.rpt``, ``6_route_antenna.rpt``,
        ``6_route_congestion.rpt``
+   * - ECO
+     - ``flow/eco.tcl``
+     - ``6_route.spef``, ``6_eco_route.odb``, ``6_eco_route.spef``,
+       ``6_eco.odb``, ``6_eco_slew.rpt``, ``6_eco_drc.rpt``,
+       ``6_eco_antenna.rpt``
    * - Final
      - ``flow/final.tcl``
      - ``7_final.odb``, ``7_final.def``, ``7_final.v``, ``7_final.spef``,
@@ -519,6 +524,68 @@ nothing to repair, and ``check_antennas`` after detailed routing shows that.
 The stage fails on any violation that the detailed router leaves or any net
 without wires, and then writes ``6_route_failed.odb`` for inspection in place
 of ``6_route.odb``.
+
+ECO
+~~~
+
+The ECO stage mends the routed partition with the parasitics extracted from
+its own wires, which the repair on global route parasitics cannot see. In
+switch-route-3 detailed routing took the worst output path from -3.0 ps at
+global route to -8.8 ps, and five port delay cells that drive long wires
+ended above the slew limit. Every fix is a change of cells on the routed
+database, and only the nets around changed cells are routed again.
+
+The stage runs ``flow/eco.tcl`` in two rounds. Each round's input database is
+first extracted with the platform's rules in an OpenROAD session of its own,
+because extraction drops the router's patches from the database that it runs
+on. The round then reads that SPEF for both corners and the constraints
+again, since the port delays take the mean clock arrival from the extracted
+wires. The constraints are the flow's, with ``scan_en`` timed, so that the
+scan paths keep their hold check.
+
+The first round reads ``6_route.odb`` and repairs in this order:
+
+#. Setup repair with a margin of 5 ps, first by threshold swaps alone and
+   then by sizing, with the registers held at their size. New buffers and pin
+   swaps are left out, because they would create or rewire nets that the
+   SPEF does not describe, and the timer would take those nets as wires of
+   no length. A resized register moves its clock pin, and its clock leaf net
+   must then be routed again. In the first run of the stage that put up to
+   11 ps on the launch clock of the switch's output registers.
+#. Every net whose slew exceeds 95% of the Liberty limit gets a stronger
+   driver of the same function, the weakest that brings it under that
+   figure. A register is resized only when its net exceeds the limit itself.
+   An ``HB`` delay cell that drives such a net becomes a ``BUFx2`` again, and
+   a delay cell of the same kind is placed in front of each of the net's
+   loads, so that the input keeps its hold delay while the buffer drives the
+   wire. The nets found are listed in ``6_eco_slew.rpt``.
+#. Hold repair at both corners with no margin, with the ``HB`` delay cells
+   freed, for any hold miss that the first two steps made.
+
+Legalization then moves only new and resized cells, with every other cell
+locked. A threshold swap keeps the cell's layout apart from its implant
+layer, so its wires stay. Every net of a new, resized or moved cell loses its
+wires, and the incremental global route gives those nets new guides. The
+detailed router then runs full passes over the partition, which are most of
+the stage's run time, and is skipped when no cell has changed. The round
+fails on any router violation or net without wires, as the routing stage
+does, and then writes ``6_eco_failed.odb``. Otherwise it writes
+``6_eco_route.odb``.
+
+The detailed router also reshapes wires near the rerouted nets, so the
+second round reads ``6_eco_route.odb`` with its own extraction and repairs
+setup by threshold swaps alone, with a margin of 2 ps for the difference from
+the sign-off extraction. These need no routing, and the round stops with an
+error if any cell has changed its footprint. It writes ``6_eco.odb``, which
+the final stage reads.
+
+On the switch (run switch-eco-2) the first round made 179 threshold swaps,
+resized 41 cells and moved five port delay cells to their registers, and 82
+nets were routed again without violation. The stage took 78 minutes on four
+threads, 67 of them in detailed routing, and the second round found no swap.
+The flow's extraction then gave -3.0 ps on one output. Sign-off, which gives
+the vias a resistance that the technology LEF leaves out, read -5.9 ps on
+three (runs/switch_signoff.rst).
 
 Final stage
 ~~~~~~~~~~~

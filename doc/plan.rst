@@ -862,6 +862,16 @@ at most 28% of the cells of each level and are expected on the grant path, the
 c4 stage of the banks and the consume skid control. A project script counts the
 share per level, since the sign-off command does not.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 511e82b, the last change to ``rtl/`` (the lane's
+registered ``inj_ready``). Both partitions were taken from that RTL to GDS
+and through a full sign-off run, and the top level through its clock tree.
+None of these runs called for an RTL change. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, named in its commit message, and the ECO plan
+below governs the two functional changes.
+
 ECO plan
 --------
 

@@ -157,13 +157,49 @@ something.
      - 43,666
      - 194.7 x 187.1
    * - bank-route-5
-     - routing, running
+     - routing, lost with the session
      - -12.4
      - -12.4
      - -0.9
      - 0
      - \-
      - 43,666
+     - 194.7 x 187.1
+   * - bank-route-6
+     - routing
+     - -12.4
+     - -12.4
+     - -0.9
+     - 0
+     - 0
+     - 43,666
+     - 194.7 x 187.1
+   * - bank-final-6
+     - fill, extraction, GDS
+     - -5.0
+     - -5.0
+     - -3.6
+     - \-
+     - 0
+     - 43,666
+     - 194.7 x 187.1
+   * - bank-signoff-1
+     - full sign-off
+     - -4.4
+     - -4.4
+     - -3.6
+     - \-
+     - 0
+     - 43,658
+     - 194.7 x 187.1
+   * - bank-signoff-2
+     - full sign-off, OPEN
+     - -4.4
+     - -4.4
+     - -3.6
+     - \-
+     - 0
+     - 43,658
      - 194.7 x 187.1
    * - switch-place-7
      - placement
@@ -207,6 +243,33 @@ something.
      - -219.0
      - +1.6
      - 0
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-eco-2
+     - ECO on the routed block
+     - -3.0
+     - \-
+     - \-
+     - \-
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-signoff-2
+     - full sign-off
+     - -5.9
+     - -7.4
+     - +1.1
+     - \-
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-signoff-3
+     - full sign-off, OPEN
+     - -5.9
+     - -7.4
+     - +1.1
+     - \-
      - 0
      - 12,219
      - 138.8 x 74.5
@@ -327,6 +390,87 @@ something.
      - \-
      - 26,325
      - 409.0 x 702.3
+   * - top-place-g
+     - placement
+     - +15.1
+     - 0
+     - -41.7
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 702.3
+   * - top-cts-f
+     - clock tree, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 702.3
+   * - top-cts-g
+     - clock tree
+     - -20.5
+     - -20.5
+     - +7.9
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 702.3
+   * - top-gr-a
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 768,529
+     - \-
+     - 26,241
+     - 409.0 x 702.3
+   * - top-place-h
+     - placement, failed
+     - -204,372.3
+     - \-
+     - -25.5
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 702.3
+   * - top-place-i
+     - placement, failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 702.3
+   * - top-place-j
+     - placement
+     - -203.5
+     - -43,980
+     - -25.5
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 702.3
+   * - top-cts-h
+     - clock tree
+     - -266.2
+     - -82,208
+     - +9.3
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 702.3
+   * - top-gr-b
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 713,196
+     - \-
+     - 26,241
+     - 409.0 x 702.3
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off
@@ -345,5 +489,7 @@ its last finished pass. A running or stopped run has no final figure.
    function
    top_place
    top_cts
+   top_route
    partition_route
    switch_signoff
+   bank_signoff

@@ -1,5 +1,5 @@
-Partition clock trees and routing (bank-route-1 to -3, switch-route-1, -2)
-=========================================================================
+Partition clock trees and routing (bank-route-1 to -6, switch-route-1 to -3)
+===========================================================================
 
 The scripts are ``flow/cts.tcl`` and ``flow/route.tcl``, and the stages are
 described in the flow document, section Clock tree, routing and final stages.
@@ -115,11 +115,23 @@ stopped in its first detailed pass, so that the switch could finish first.
 Its global route and repair repeated bank-route-3's figures.
 
 bank-route-5 restarted the bank's stage on eight threads once the switch was
-routed, with the same global route and repair figures, and was in its first
-detailed pass when this record was written.
+routed, with the same global route and repair figures. It was in its first
+detailed pass when the session ended, and the run was lost with it.
 
-Not reached for the bank in this record: the end of detailed routing,
-extraction, fill, GDS, the final views and the full sign-off run.
+bank-route-6 repeated the stage on eight threads from bank-cts-1, on its own
+cores beside the top's runs. Global route and repair gave the figures of
+bank-route-3 again (-12.4 ps setup and -0.9 ps hold on global route
+parasitics). Detailed routing took seven passes, with 20,122, 2,885, 2,264,
+113, 12, 6 and 0 violations, and the stage ended after 9,562 s (2.7 hours,
+25.2 GB at its peak) with no unrouted net, no routing violation and no
+antenna violation. The final stage (bank-final-6, 258 s) placed fill,
+extracted and wrote the GDS. With the flow's constraints and the extracted
+parasitics the bank ends at -5.0 ps setup at the slow corner and -3.6 ps
+hold at the fast corner, one endpoint each. Clock latency at the registers
+is 236.6 to 357.2 ps at the slow corner. The three final views took 68 to
+81 s each, one session a corner.
+
+.. image:: mbx_bank_final.png
 
 The bank after bank-place-5 and the switch after switch-place-7:
 

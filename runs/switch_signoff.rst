@@ -52,3 +52,131 @@ The project's scan shift check on the same database
 (``make check-scan-mbx_switch CHECK_DIR=build/checks-final
 CHECK_ODB_mbx_switch=build/mbx_switch/7_final.odb``) shifted both chains of
 1,630 flops and passed.
+
+ECO and second run (switch-signoff-2)
+-------------------------------------
+
+Both misses of switch-signoff-1 come from wires that only detailed routing
+made. The ``bank_flit`` output registers of banks 0 and 1 stand up to 55 um
+from their pins (``g_bank[1].bank_flit_q[97]`` at x = 122 um for a pin at
+x = 77 um), and their gated clock arrives about 19 ps after the mean arrival
+from which the 976 ps output delay counts. That leaves about 146 ps for the
+register, its inverter, a buffer on the long wire and the port buffer. The
+repair on global route parasitics had left -3.0 ps, and the detailed routes
+came out longer. The path from ``scan_in[0]`` runs through a hold delay cell
+and a ``BUFx2`` port buffer that drives 17.7 fF, and it keeps 40 ps of hold
+slack at FF. The slew misses are five ``HB4xp67`` cells at input ports that
+drive wires of up to 20 fF to their registers, and an ``OR3x1`` that drives six
+buffers::
+
+    input5748/Y                   320.00  378.45  -58.45 (VIOLATED)
+    place2508/A                   320.00  341.73  -21.73 (VIOLATED)
+
+The new ECO stage (doc/flow.rst, section ECO) repairs these on the extracted
+routed database. Its first run, switch-eco-1, also resized registers and
+routed their clock leaf nets again, and two outputs whose launch clock moved
+by up to 11 ps then missed by 7.5 ps in the final stage's report, so
+sign-off was not run on it. The stage
+therefore keeps registers at their size and adds a second round of threshold
+swaps after routing. Run switch-eco-2 made these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - switch-eco-2
+   * - Threshold swaps, LVT to SLVT
+     - 179
+   * - Cells resized (40 for setup, the OR3 driver for slew)
+     - 41
+   * - Port delay cells turned into ``BUFx2``, with an ``HB4xp67`` added at
+       the register
+     - 5
+   * - Cells moved by legalization, largest move
+     - 15, 2.1 um
+   * - Nets routed again
+     - 82
+   * - Threshold swaps in the second round
+     - 0
+   * - SLVT cells
+     - 720 of 19,128 (3.8%), from 545
+   * - Run time: two extractions, first round, second round
+     - 113 s, 4,422 s, 107 s
+
+Detailed routing took 67 minutes on four threads, although only 82 nets had
+lost their wires, because each of its first passes covers the whole
+partition. It ended with no violation. The ``scan_in[0]`` path gained its
+margin from a threshold swap of its port buffer, and its hold delay cell
+stays. The register whose net stays just under the slew limit
+(``g_input[15].flit_q[118]``, 305 ps) was kept at its size.
+
+``signoff run signoff/mbx_switch.toml -j 4 --record`` on the database and GDS
+of the final stage after switch-eco-2 gave SIGNOFF FAIL with 24 checks
+passed. Electrical failed only because its pending row had nothing left under
+it, and the row is removed. Slack is open with three ``bank_flit`` outputs,
+and its pending row now carries the new figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - switch-signoff-1
+     - switch-signoff-2
+   * - Setup slack, func, SS / TT / FF
+     - -9.5 / +34.8 / +59.1 ps
+     - -5.9 / +38.1 / +60.7 ps
+   * - Output setup misses at SS
+     - 77 of 716, 262 ps in all
+     - 3 of 716, 7.4 ps in all
+   * - Setup misses into ``SI`` from ``scan_in[0]``
+     - 4, worst -1.7 ps
+     - none
+   * - Hold slack, func, SS / TT / FF
+     - +14.8 / +10.9 / +1.6 ps
+     - +17.4 / +9.6 / +1.1 ps
+   * - Setup slack, shift, SS
+     - +5,407 ps
+     - +5,408 ps
+   * - Pins over the slew limit, worst slew
+     - 16, 380.8 ps
+     - none, 305.3 ps
+   * - Clock latency, skew, port skew
+     - 263 ps, 39.7 ps, 25.2 ps
+     - 264 ps, 39.5 ps, 25.0 ps
+   * - Router violations, DRC violations
+     - 0, 0
+     - 0, 0 (11,398 markers in the stock rules)
+   * - Static IR drop, VSS
+     - 0.27% (1.91 mV)
+     - 0.27% (1.92 mV)
+   * - Power at the workload
+     - 5.58 mW
+     - 5.60 mW
+   * - Cells placed, wire length
+     - 19,123, 380,193 um
+     - 19,128, 380,252 um
+
+The flow's own extraction, which the ECO reads, put the worst output at
+-3.0 ps and the other two above zero, while sign-off reads -5.9 ps. Sign-off
+gives the vias a resistance that the technology LEF leaves out, and the gap
+is wider than the 0.7 ps seen on switch-route-3, so the second round's 2 ps
+margin did not cover it. The second round found no threshold swap, because
+every cell on the worst path is already SLVT, and repair leaves the clock
+buffers alone. The remaining paths need a larger register
+(``g_bank[1].bank_flit_q[97]`` is ``SDFHx2``), which moves a clock pin, or
+output registers placed at their pins, which is a change of the placement
+stage.
+
+The lock check was not applicable in this worktree, which has no
+``../shared/lock``, and the DRC deck again ran on 36 of the die's 112
+windows.
+
+Verdict after the pending list was brought up to date (switch-signoff-3)
+-----------------------------------------------------------------------
+
+switch-signoff-2 still failed electrical because its pending row had nothing
+left under it. With that row removed, switch-signoff-3 repeated the run on
+the same database and GDS and ended SIGNOFF OPEN with 26 checks passed and
+slack open on its listed row (-5.9 ps on 3 ``bank_flit`` outputs at SS).

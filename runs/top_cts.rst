@@ -175,3 +175,76 @@ corner after repair, setup after repair and every later stage (global and
 detailed routing, fill, extraction, the GDS) are not measured. The next step
 is the script-built trunk described above, so that the top's own latency
 falls to a few hundred picoseconds before the branches are balanced to it.
+
+Own trunk (top-cts-f, top-cts-g)
+--------------------------------
+
+The roots of top-cts-e stood in the notch because one sink of the tree lay
+far from the others. The APB clock mux takes ``clk`` on its ``A1`` input for
+shift mode, and it stands in the south strip beside the APB block, while all
+6,915 registers on ``clk`` stand in band N (y 412 to 507 um). The tree
+builder put its root at the centre of that span. The tree stage now takes the
+mux input off the net with the partition pins and gives it a branch of its
+own, and builds the trunk itself: a ``BUFx12`` at the clock pin on the south
+edge, one in the channel between banks 3 and 2, and one at the foot of band
+N, with the two 220 um wires between them on M7 over the banks. The clock
+wires are repaired after the tree with a 250 um limit, so that no repeater is
+put over a bank. Branches leave the trunk at the buffer nearest to their pin.
+The branches of banks 0 and 1, whose clock pins are on the north edge of the
+die, climb straight over the bank from a repeater in band N below the pin.
+
+top-cts-f (placement top-place-g, with the consume pins of cores 12 to 15
+moved off the die's corner) measured the balance in the session that had
+built the tree and padded the branches there. Its figures did not hold when
+the database was read again::
+
+    in the session:  top registers 912.3 ps, u_switch pin 654.9 ps
+    read afresh:     top registers 450.7 ps, u_switch pin 300.4 ps
+
+Four delay buffers added behind the switch's branch head read 757 ps at the
+pin in the session that added them, and 402 ps in a new session. OpenSTA
+keeps stale delays for clock buffers added in the session, whether they are
+placed with ``odb`` or with ``insert_buffer``, and neither an estimate of the
+parasitics nor ``sta::network_changed`` clears them. The repair that
+followed worked against those delays and added 3,450 hold buffers. The run
+was stopped. The stage now runs in three sessions, each reading the last one's
+database: the tree and the branches (``cts.tcl``), the balance, with a fixed
+25.3 ps for each ``BUFx4`` delay buffer (``cts_balance.tcl``), and the repair
+(``cts_repair.tcl``), which reports the balance once more as read afresh.
+
+top-cts-g balanced the block as follows, by late arrival at the slow corner,
+a partition's registers counted at its pin plus the midpoint of its view's
+insertion delay::
+
+    before the balance:  top registers 397.3 ps, latest partition 478.6 ps (u_bank0)
+    delay buffers:       top tree 3, u_bank0 0, u_bank1 1, u_bank2 2, u_bank3 4,
+                         u_switch 3, APB clock mux 12
+    read afresh:         top registers 476.1 ps, APB registers in shift 468.6 ps
+                         u_bank0 478.6, u_bank1 471.9, u_bank2 474.0,
+                         u_bank3 473.9, u_switch 482.0 ps
+
+Every partition is within 6 ps of the top's registers, against the plan's
+30 ps, at a latency of 476 ps where top-cts-e had 1,521 ps. Before repair the
+worst setup slack was -25.2 ps (TNS -148.1 ps) and the worst hold slack
+-141.1 ps (TNS -16,432 ps).
+
+The repair's first legalization had not ended after 45 minutes. A second
+try, which moved the repaired cells out of the partitions first with the
+procedure of the placement stage (now ``obstacles.tcl``, shared by both) and
+legalized within the default reach, failed on 599 cells after 315 s. All
+were repeaters that ``repair_design`` had put on the wires from the north
+edge across banks 0 and 1, and the only rows they could be moved to are
+those of the 6 um north strip, which had no room. The repair session
+therefore leaves slew to the global route stage, where the wires over the
+banks are estimated on M7 and are no longer split below 300 um. With that,
+hold repair added 250 buffers and the legalization moved no cell more than
+13.9 um.
+
+The figures that the repair session printed after its own changes were again
+wrong (the trunk's 220 um wires read 137 ps and -366.7 ps of setup slack).
+Read afresh, the database of top-cts-g has these figures on placement
+parasitics at the slow corner (setup) and the fast corner (hold)::
+
+    worst setup slack  -20.5 ps (TNS -20.5 ps, gen_lane[0].u_lane/head_receiver_q[3])
+    worst hold slack    +7.9 ps (TNS 0)
+    slew violations     896 (left to the global route stage)

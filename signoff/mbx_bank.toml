@@ -43,6 +43,20 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# structure
+# The slot field is seven bits wide for any SLOTS up to 128. At SLOTS = 64 the top bit of each
+# core's consume slot is 0. The switch routes a store by the receiver's upper two bits, which
+# name the bank, so the bank reads only the lower two.
+[[allow]]
+what = "constant_output"
+names = ["cons_slot[6]", "cons_slot[13]", "cons_slot[20]", "cons_slot[27]"]
+reason = "top bit of each core's 7-bit consume slot, 0 at SLOTS = 64"
+
+[[allow]]
+what = "unread_input"
+names = ["store_flit[23]", "store_flit[24]"]
+reason = "receiver bits 2 and 3 of the store flit name the bank, which the switch has already used to route the store"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]

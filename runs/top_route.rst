@@ -1,0 +1,102 @@
+Top global route (top-gr-a, top-place-h)
+========================================
+
+The stage is ``flow/taimen_mbx/global_route.tcl``. The top routes signals on
+M2 to M7 and clocks on M4 to M7, with a 25% adjustment on every layer, and
+crosses a partition on M7 only, since the partitions block M1 to M6.
+
+First global route (top-gr-a)
+-----------------------------
+
+top-gr-a started from the tree of top-cts-g. Its first routing pass left an
+overflow that 12 extra iterations in 37 minutes did not remove, and the run
+was stopped. A pass of its own with congestion allowed and no extra
+iteration gave this report::
+
+    Layer   Resource   Demand    Usage   Max H / Max V / Total overflow
+    M2      1531092    618416   40.39%    93 /  1 / 100764
+    M3      1842672    846390   45.93%     1 /  8 / 280554
+    M4      1483408    645017   43.48%   108 /  2 / 104015
+    M5      1382908    577058   41.73%     1 / 13 / 220712
+    M6      1010413    362858   35.91%    18 /  0 /  41452
+    M7       914323    118410   12.95%     1 /  6 /  21032
+
+The congestion report lists the first 20,000 overflowing cells of the
+routing grid, not all of them. Grouped by region, those lay in the 6 um
+north strip above banks 0 and 1 (24,549 horizontal), over bank 0 (17,268
+vertical and 7,940 horizontal, on layers that the bank blocks), over the
+switch (8,622 horizontal) and over bank 1 (11,729). The west strip, the
+channel between banks 2 and 3 and the south strip had none, which answers
+review finding R3 at global route.
+
+The cause lay in the north strip. 2,275 nets there, with every pin above
+the banks, ran more than 20 um along the strip. They join the port buffers
+of cores 0 to 7 to their pins and to repeaters of type ``BUFx12`` and
+``BUFx16f``. Placement had put those repeaters on the buses that cross banks
+0 and 1 to band N, over the bank, and then moved them just outside the
+bank's nearest edge, which for most was the north strip. The strip filled up
+and the detailed placer pushed the port buffers along it, up to 97 um from
+their pins (``inj_last[0]`` 67 um, ``cons_data[871]`` 47 um). Only 1,040
+nets cross bank 0 from edge to edge, against about 2,000 free M7 tracks
+over it, so the crossing itself has room.
+
+Placement therefore holds the nets that cross a partition from repair
+(``crossing_nets`` in ``obstacles.tcl``), and the global route stage sizes
+their drivers with the wires timed on M7, with wires of up to 300 um left
+whole.
+
+top-place-h held every net with pins on both sides of a partition, 1,334 of
+them. That took in the resets and other nets of many pins, whose buffer trees
+were then not built, and setup at placement read -204,372 ps. The run was
+stopped, and only nets of at most three pins are held since (1,262 nets).
+top-place-i then stopped in ``repair_timing``, which does not pass over a
+dont_touch net but fails on it (ODB-0372 on ``copy_enable[15]``). The nets
+are now released before it, and setup at placement and after the tree is
+repaired by sizing alone (``-skip_buffering``), so that no repeater is put
+on those wires before they are timed on M7.
+
+Second global route (top-place-j, top-cts-h, top-gr-b)
+------------------------------------------------------
+
+top-place-j held 1,262 nets across the partitions from repair and placed
+the port buffers beside their pins: no net in the north strip runs more than
+20 um along it (2,275 in top-place-g). Setup at placement read -203.5 ps and
+hold -25.5 ps, on the placement estimate, which times the held wires over
+the banks at the platform's mean signal resistance (32 ohm/um against 12.5
+on M7). The tree (top-cts-h, on the bank's final views) balanced the
+partitions to within 12 ps of the top's 475.2 ps before repair; read afresh
+after repair, setup was -266.2 ps on the held wires of core 4's injection
+port, hold +9.3 ps, with 2,650 slew violations left for the global route.
+
+top-gr-b again ended its first pass with overflow and was stopped in its
+sixth extra iteration. Its pass with congestion allowed gave::
+
+    Layer   Resource   Demand    Usage   Max H / Max V / Total overflow
+    M2      1453017    518511   35.69%    19 /  1 /  27623
+    M3      1751931    820180   46.82%     0 /  5 / 292445
+    M4      1421442    557907   39.25%    19 /  2 /  36607
+    M5      1315815    610042   46.36%     1 /  6 / 304221
+    M6       964680    331157   34.33%    18 /  0 /  27493
+    M7       871170     81763    9.39%     0 /  2 /  24807
+    Total   7778055   2919560   37.54%    57 / 16 / 713196
+
+In the 20,000 grid cells that its congestion report lists, the north strip
+is clear (410 against 24,549 in top-gr-a), and the worst
+horizontal overflow of a grid cell fell from 108 to 19. What remains lies
+over the partitions, on layers that they block: the router jogs the crossing
+nets sideways over the bank, where only M7 is open, and puts vertical runs on
+M3 and M5 there, while M7 itself is used to 9.4%. Some of those grid cells
+lie under one of the top's 0.544 um M7 supply straps, but most do not, and
+why the layer assignment leaves M7 for them is not known yet. The crossing nets run from pins
+spread evenly along the north edge and along the banks' north pins to lanes
+that stand elsewhere in band N, so most of them need a sideways jog. The next
+step is to align those pins with their lanes, so that each crossing net runs
+straight up M7, and to give the router the jog in band N and the north strip
+with a routing blockage over the partitions below M7. The stage did not reach
+detailed routing, so the top has no routed database, no GDS and no full
+sign-off run in this record.
+
+Review finding R3 (the west strip) is met at global route: no overflow lies
+in the west strip, the south strip or the channel between banks 2 and 3 in
+either pass. R11 (the switch's pins) is not yet met: the band around and over
+the switch holds about 10,000 of the remaining horizontal overflow.
