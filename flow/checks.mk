@@ -192,6 +192,11 @@ check-flat-timing-fault: flow/flat_timing.tcl tests/faults/mbx_switch_shell.v $(
 	@grep -E "^FLAT (u_|TIMING)" $(checks_dir)/faults/flat_timing.log
 	@grep -q "^FLAT u_switch: not linked" $(checks_dir)/faults/flat_timing.log \
 	  && grep -q "^FLAT TIMING FAIL" $(checks_dir)/faults/flat_timing.log || { echo "the empty switch was not caught"; exit 1; }
+	-$(timing_env) SPEF_taimen_mbx= LEVEL=flat CORNER=slow MODE=func \
+	  sta -threads 1 -no_init -exit flow/flat_timing.tcl > $(checks_dir)/faults/flat_timing_no_top_spef.log 2>&1
+	@grep -E "^FLAT (u_|TIMING)" $(checks_dir)/faults/flat_timing_no_top_spef.log
+	@grep -q "^FLAT u_bank0: parasitics while the top has none" $(checks_dir)/faults/flat_timing_no_top_spef.log \
+	  && grep -q "^FLAT TIMING FAIL" $(checks_dir)/faults/flat_timing_no_top_spef.log || { echo "the top without parasitics was not caught"; exit 1; }
 
 check-clocks-fault: flow/clock_report.tcl tests/faults/switch_clock_late.tcl $(timing_inputs)
 	@mkdir -p $(checks_dir)/faults

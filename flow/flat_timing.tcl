@@ -73,6 +73,12 @@ if {$level eq "flat"} {
   foreach {instance master} $partitions {
     if {$::env(SPEF_$master) ne ""} {
       read_spef -path $instance $::env(SPEF_$master)
+      if {!$extracted} {
+        # The top's clock tree would then be timed without its wires against the partitions'
+        # extracted trees, which misreads every arrival difference across a boundary (flat-s3).
+        puts "FLAT $instance: parasitics while the top has none"
+        incr failures
+      }
     } elseif {$extracted} {
       puts "FLAT $instance: no parasitics while the top has them"
       incr failures
@@ -88,8 +94,12 @@ if {$propagated} {
 set parasitics [expr {$extracted ? "parasitics read" : "no parasitics"}]
 append parasitics [expr {$propagated ? ", propagated clocks" : ", ideal clocks"}]
 
-# the clock report reads the same design and stops here
+# the clock report reads the same design and stops here, unless the design is not complete
 if {[info exists ::load_only]} {
+  if {$failures} {
+    puts "FLAT $failures faults in the design that was read"
+    exit 1
+  }
   return
 }
 
