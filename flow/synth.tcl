@@ -19,6 +19,14 @@ foreach file [concat $libs $macro_libs] {
 read_slang --top $level {*}$::env(RTL)
 hierarchy -check -top $level
 
+# Arrays are mapped to flip-flops before synth, so that every flop is named after its array element.
+# Synth's memory passes widen state_q and the credit sums into a few long words and fold the lookup
+# address registers into the read ports, and the rtl check can pair none of the flops they leave.
+yosys proc
+flatten
+memory_collect
+memory_map
+
 synth -flatten -top $level -noabc
 
 # name each register cell after the register it holds
