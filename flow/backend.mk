@@ -1,7 +1,11 @@
 cts_inputs = build/$(1)/4_place.odb $(common) flow/cts.tcl flow/sdc/$(1).sdc
 route_inputs = build/$(1)/5_cts.odb $(common) flow/route.tcl flow/sdc/$(1).sdc
 eco_inputs = build/$(1)/6_route.odb $(common) flow/eco.tcl flow/sdc/$(1).sdc
-final_inputs = build/$(1)/6_eco.odb $(common) flow/final.tcl flow/sdc/$(1).sdc
+# The final stage starts from the ECO stage's database at the levels named here, and from the
+# routed one elsewhere.
+ECO_LEVELS ?= mbx_switch
+final_db = $(if $(filter $(1),$(ECO_LEVELS)),6_eco,6_route)
+final_inputs = build/$(1)/$(call final_db,$(1)).odb $(common) flow/final.tcl flow/sdc/$(1).sdc
 final_views_inputs = build/$(1)/7_final.odb build/$(1)/7_final.spef flow/platform.tcl flow/views.tcl flow/sdc/$(1).sdc
 final_views = $(addprefix build/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib)
 
@@ -54,7 +58,7 @@ build/$(1)/7_final.inputs: $(call final_inputs,$(1)) FORCE
 	@$$(call record,$$@,$(call final_inputs,$(1)))
 
 build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/7_final.v build/$(1)/7_final.spef build/$(1)/7_final.gds build/$(1)/7_final.png &: build/$(1)/7_final.inputs
-	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $$(call run,$(1),final) openroad -no_init -exit flow/final.tcl > build/$(1)/7_final.log 2>&1 \
+	LEVEL=$(1) FINAL_DB=$(call final_db,$(1)) QT_QPA_PLATFORM=offscreen $$(call run,$(1),final) openroad -no_init -exit flow/final.tcl > build/$(1)/7_final.log 2>&1 \
 	  || { tail -20 build/$(1)/7_final.log; exit 1; }
 	@$$(call unmatched,build/$(1)/7_final.log)
 

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-read_checkpoint $build/6_eco.odb
+read_checkpoint $build/[expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "6_eco"}].odb
 
 set block [ord::get_db_block]
 
