@@ -80,7 +80,11 @@ set west_wires [bit_count inj {12 13 14 15}]
 set band_wires [expr {[bit_count inj {8 9 10 11 12 13 14 15}] + [bit_count cons {8 9 10 11}]}]
 set south_wires [bit_count cons {12 13 14 15}]
 set west_strip [snap_up [expr {$west_wires / ($usage * $vertical_tracks)}] $x_grid]
-set band_height [snap_up [expr {max($band_wires / ($usage * $horizontal_tracks), $switch_height)}] $row_height]
+# The rows above the switch carry the lanes' wires to its north pins and the store buses of banks
+# 0 and 1 along its width, about 1,850 wires at its west end (top-gr-c). A 50 um strip gives them
+# 60% of its M2, M4 and M6 tracks.
+set switch_strip 50.0
+set band_height [snap_up [expr {max($band_wires / ($usage * $horizontal_tracks), $switch_height + $switch_strip)}] $row_height]
 set south_strip [snap_up [expr {$south_wires / ($usage * $horizontal_tracks)}] $row_height]
 set north_strip 6.0
 set channel 5.4

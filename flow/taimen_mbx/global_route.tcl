@@ -7,8 +7,12 @@ set block [ord::get_db_block]
 
 # layers
 # The partitions take M1 to M6, so the top crosses them on M7 alone. M8 and M9 carry power only.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# With M7 as its top layer the global router takes M7 over a partition as shut in between blocked
+# layers and blocks it as well, and the crossing buses went onto M3 and M5 over the banks
+# (top-gr-b). M8 therefore stands in its range with no capacity, and detailed routing keeps to M7.
+set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
 set_wire_rc -clock -layer M5
 
 # global route
