@@ -100,7 +100,7 @@ check-floorplan-$(1): build/$(1)/4_place.odb
 bench-$(1):
 	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$(1).bench
 
-signoff-$(1):
+signoff-$(1): $(1)-final
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS)
 endef
 $(foreach level,$(ALL_LEVELS),$(eval $(call check_rules,$(level))))
@@ -125,6 +125,11 @@ publish-views-%:
 	  -a -f build/$*/views/$*_fast.lib || { echo "no final views of $*"; exit 1; }
 	mkdir -p views/$*
 	cp build/$*/views/$*.lef build/$*/views/$*_slow.lib build/$*/views/$*_typical.lib build/$*/views/$*_fast.lib views/$*/
+
+# The top's supply entry points, written by its final stage, go to sign-off as its power sources.
+publish-sources:
+	@test -f build/taimen_mbx/7_final.sources.toml || { echo "no supply points of the top"; exit 1; }
+	cp build/taimen_mbx/7_final.sources.toml signoff/taimen_mbx.sources.toml
 
 # CI: the three levels' function checks beside the partitions' flow through placement and the
 # top's synthesis, then the early constraint runs of every level, the partitions' floorplan and

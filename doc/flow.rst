@@ -59,7 +59,13 @@ Synthesis
 
 Yosys reads the level's RTL with ``read_slang``, the ICG cell and the SRAM
 macro as black boxes from their Liberty views, and flattens the partition.
-Registers keep their RTL names. Flops are mapped by ``dfflibmap`` to
+The RTL's arrays are mapped to flops before the generic synthesis, so that
+each flop is named after its array element. Synthesis's own memory passes
+widened the bank's ``state_q`` and credit sums into long words and folded
+the lookup address registers into the read ports. The RTL check of the
+placed bank then found 612 RTL registers without a partner and left 4,742
+unproved (as in bank-signoff-1); with the arrays mapped first it proves
+10,037 of 10,038. Registers keep their RTL names. Flops are mapped by ``dfflibmap`` to
 ``DFFHQNx1``, which placement swaps for ``SDFHx1``. ABC maps the logic once,
 for a delay target of 1176 ps at SS, without the platform's adder map, with
 ``BUFx2`` as the input driver and a load of 3.9 fF.

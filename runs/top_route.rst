@@ -100,3 +100,59 @@ Review finding R3 (the west strip) is met at global route: no overflow lies
 in the west strip, the south strip or the channel between banks 2 and 3 in
 either pass. R11 (the switch's pins) is not yet met: the band around and over
 the switch holds about 10,000 of the remaining horizontal overflow.
+
+Third global route (top-gr-c, top-place-k, top-gr-d)
+----------------------------------------------------
+
+The cause of the overflow over the partitions lay in the global router's
+model of them. Its resource report on the placed database of top-place-j
+gives M7 the same share of the die as M3, although the partitions block M3
+and leave M7 open::
+
+    Layer     Direction    Original      Derated
+    M3         Vertical     2355529      1751931
+    M7         Vertical     1286229       871170
+
+With 0.57 um tiles, M7 over the whole L would give about 5.7 million
+track-tiles, and over the top's own cells alone about 1.4 million, so M7
+was blocked over every partition. The router treats a layer over a block as
+shut in when the layers below and above it are blocked, and it counts the
+top of its layer range as blocked above. With M7 as the top layer, M7 over
+a partition had no capacity, and layer assignment put the crossing buses on
+M3 and M5 there, where the partitions' obstructions then counted as
+overflow. Of the guides that ran inside a partition on a blocked layer,
+M3 held 180,778 um and M5 168,550 um, against 18,412 um on M7.
+
+The stage now gives the router M2 to M8 with M8 at no capacity, so that no
+signal is assigned to it, and detailed routing keeps to M7 (sign-off's
+``top_layer`` is M7). M7's original resource rose to 2,874,230, and the
+first pass on the same database (top-gr-c, no extra iteration) fell from
+697,489 to 159,037 overflow. Lowering M7's adjustment to 5% left it at
+161,766, since the remaining overflow was not on M7 over the banks alone.
+
+What remained lay in band N. The rows above the switch were the band's
+height less the switch's, 22.8 um, and carried about 1,150 horizontal
+guides at the switch's west end, with another 400 run across the switch,
+where no horizontal layer is open. These are the lanes' wires to the
+switch's north pins (1,402 of its inputs) and the store buses of banks 0
+and 1. The floorplan now sizes that strip for them at 50 um, 60% of its
+M2, M4 and M6 tracks, which makes band N 124.7 um and the die 409.0 x
+729.5 um (top-place-k, notch 26.9% of the box). On that placement after
+the tree (top-cts-i), the first pass left 53,000::
+
+    Layer   Resource   Demand    Usage   Max H / Max V / Total overflow
+    M2      1757898    527592   30.01%     8 /  1 /    402
+    M3      2108307    582079   27.61%     0 /  5 /  19337
+    M4      1722366    597673   34.70%     9 /  2 /   1042
+    M5      1583791    323660   20.44%     0 /  3 /  24402
+    M6      1170243    308062   26.32%    41 /  0 /   7664
+    M7      2234994    693884   31.05%     0 /  3 /    153
+
+Most of it is over bank 0, where the 153 ``store_flit`` pins of the bank
+stand in 14.6 um of its north edge (x 94.3 to 108.9 in the bank) and the
+bus crosses the bank to them from the switch. The router's M7 capacity over
+a partition is 3 a tile there, about a third of the real tracks, so the
+bus needs about 30 um of M7 and a jog in the north strip. The same holds
+for bank 1's bus, and about 2,300 of the overflow is lane wiring still
+taken across the switch. Whether the router's extra iterations clear this
+is the next run (top-gr-e).
