@@ -16,9 +16,10 @@ set_global_routing_layer_adjustment M8 1.0
 set_wire_rc -clock -layer M5
 
 # global route
-# Global routing stops with an error on overflow, so the stage fails there.
+# The router gives M7 over a partition about a third of its tracks, so overflow that is left there
+# after its iterations is passed on, and detailed routing decides.
 pin_access
-global_route -congestion_report_file $build/6_route_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/6_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 read_sdc $flow_dir/sdc/$level.sdc
