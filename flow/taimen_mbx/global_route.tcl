@@ -28,6 +28,13 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# A run with SKIP_REPAIR set writes the routed guides as they are, for a first detailed route while
+# the repair is judged.
+if {[info exists ::env(SKIP_REPAIR)]} {
+  write_db $build/6_global_route.odb
+  exit
+}
+
 # repair on global route parasitics
 # Only the repaired cells may move in legalization, so that the lanes' placement beside the switch
 # stays as it was timed.
