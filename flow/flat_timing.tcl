@@ -75,7 +75,7 @@ if {$level eq "flat"} {
       read_spef -path $instance $::env(SPEF_$master)
       if {!$extracted} {
         # The top's clock tree would then be timed without its wires against the partitions'
-        # extracted trees, which misreads every arrival difference across a boundary (flat-s3).
+        # extracted trees, which misreads every arrival difference across a boundary.
         puts "FLAT $instance: parasitics while the top has none"
         incr failures
       }
