@@ -221,11 +221,15 @@ sizes of the plan. The floorplan check on the top's placed database
 28.0%, R14), every signal pin on its planned side and no pin on the notch
 edges, and passes. R6's grant path has +183.0 ps in top-place-d.
 
-The top's global route (top-gr-a and top-gr-b, ``runs/top_route.rst``) ran
-with congestion allowed and overflowed over the partitions. It shows no
-overflow in the west strip, the south strip or the channel between banks 2
-and 3, so R3 is met at global route. R11 is not met yet: about 10,000 of the
-remaining horizontal overflow lies in band N around and over the switch,
-where the nets that reach the switch's pins jog sideways on layers that the
-switch blocks. Both rows are to be judged again by the global route that
-reaches detailed routing.
+The top's global route (``runs/top_route.rst``) first overflowed over the
+partitions (top-gr-a, top-gr-b), because the router blocked M7 over them
+while M7 was the top of its layer range. With M8 in its range at no
+capacity and the rows above the switch raised to 50 um (band N 124.7 um),
+the stage with ten extra iterations (top-gr-f) leaves 11,818 overflow on
+the layers. Its congestion report lists 2,953 units of overflow between
+tiles, all over bank 0's M7 crossings but one unit in band N, and none in
+the west strip, the south strip, the channel between banks 2 and 3 or over
+the switch. The rest is layer assignment inside tiles, which the report
+does not place. R3 is met at global route. R11 is met at
+global route in band N, but the top has not reached detailed routing, so
+neither row is judged on a routed database yet.

@@ -45,3 +45,65 @@ their listed rows.
    * - RTL check
      - 4,742 of 9,437 registers unproved: 4,735 array registers without
        partner, 7 in ``u_credit`` that read them
+
+Rebuild with the arrays mapped first (bank-route-7, bank-signoff-3)
+--------------------------------------------------------------------
+
+The rtl check of bank-signoff-1 and -2 failed because synthesis's memory
+passes had widened ``state_q`` (64 x 2 bits into two words of 64) and the
+credit sums, and folded the lookup address registers into the read ports,
+so that 612 RTL and 590 netlist registers had no partner and everything fed
+by them stayed unproved. Synthesis now maps the arrays to flops before the
+generic passes (``flow/synth.tcl``, commit 16aafe8), with 43,618 cells
+against 43,666 and 10,026 flops against 10,074. On the placed bank the rtl
+check then proved 10,037 of 10,038 registers (the last rests on 64 random
+runs), against 4,742 of 9,437 unproved before.
+
+The bank was rebuilt from that synthesis on the new machine: placement
+455 s, the tree 663 s (-34.9 ps setup and +0.1 ps hold), routing 7,262 s on
+eight threads and 24.9 GB. Repair on global route parasitics left -38.5 ps
+at the input clock gate's enable, and detailed routing went through eight
+passes (19,411, 2,538, 2,012, 67, 19, 18, 18 and 0 violations) to a clean
+database. The ECO stage was left out of this run (``ECO_LEVELS``), so
+that the bank reached GDS in the session. The flow read -27.2 ps setup and
+-1.7 ps hold after the final stage. The LEF of the new views differs from
+the old one only in the obstruction's extent (x to 193.475 um and y from
+0.229 um, against 194.147 and 0.283), and the pins are unchanged.
+
+``make signoff-mbx_bank`` (``-j 4``, 2,563 s) ended SIGNOFF OPEN with 27
+checks passed and slack and electrical open on their listed rows. The rtl
+check passed, so its pending row was taken out before the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - bank-signoff-3
+   * - Setup slack, func, SS / TT / FF
+     - -27.8 / +41.9 / +75.2 ps (4 endpoints at SS, at the input clock
+       gate's enable)
+   * - Hold slack, func, SS / TT / FF
+     - +6.2 / +4.1 / -1.4 ps (2 endpoints at FF)
+   * - Setup slack, shift, SS
+     - +5,569.8 ps
+   * - Clock latency, skew, port skew
+     - 280 ps, 49.3 ps, 32.5 ps
+   * - Slew pins over 320 ps, SS / TT / FF
+     - 54 / 24 / 8, worst 401.3 ps
+   * - Router violations, DRC violations
+     - 0, 0
+   * - Static IR drop
+     - 0.43% (3.04 mV), against 2.0%
+   * - Power at the workload
+     - 57.9 mW, 43.4 mW of it in the SRAM macros (typical-only views)
+   * - Utilization, cells placed
+     - 55.5%, 51,060
+   * - RTL check
+     - pass
+
+Setup at the clock gate's enable is 23 ps worse than in bank-signoff-2,
+and the slew pins are the same consume skid spare registers. Both are what
+the ECO stage is for, and it has not run on this database.
+
+.. image:: mbx_bank_final.png

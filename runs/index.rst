@@ -471,6 +471,114 @@ something.
      - \-
      - 26,241
      - 409.0 x 702.3
+   * - switch-route-4
+     - rebuild, route, ECO and final
+     - -3.0
+     - -10.1
+     - +1.1
+     - 0
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-signoff-4
+     - full sign-off, OPEN
+     - -5.9
+     - -7.4
+     - +1.1
+     - \-
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - bank-place-6
+     - placement, arrays mapped first
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 43,618
+     - 194.7 x 187.1
+   * - bank-cts-2
+     - clock tree
+     - -34.9
+     - -37.3
+     - +0.1
+     - \-
+     - \-
+     - 43,618
+     - 194.7 x 187.1
+   * - bank-route-7
+     - routing and final, no ECO
+     - -27.2
+     - -55.8
+     - -1.7
+     - 0
+     - 0
+     - 43,618
+     - 194.7 x 187.1
+   * - bank-signoff-3
+     - full sign-off, OPEN
+     - -27.8
+     - -56.4
+     - -1.4
+     - \-
+     - 0
+     - 43,618
+     - 194.7 x 187.1
+   * - top-gr-c
+     - global route, first pass, M8 in range
+     - \-
+     - \-
+     - \-
+     - 159,037
+     - \-
+     - 26,241
+     - 409.0 x 702.3
+   * - top-place-k
+     - placement, band N 124.7 um
+     - -450.7
+     - -141,145
+     - -25.5
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 729.5
+   * - top-cts-i
+     - clock tree
+     - -541.9
+     - -211,950
+     - +10.0
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 729.5
+   * - top-gr-d
+     - global route, 10 extra iterations
+     - \-
+     - \-
+     - \-
+     - 9,532
+     - \-
+     - 26,241
+     - 409.0 x 729.5
+   * - top-gr-e
+     - global route stage, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 729.5
+   * - top-gr-f
+     - global route stage, congestion allowed
+     - -1,147.4
+     - -289,667
+     - -155.1
+     - 11,818
+     - \-
+     - 26,241
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

@@ -180,3 +180,19 @@ switch-signoff-2 still failed electrical because its pending row had nothing
 left under it. With that row removed, switch-signoff-3 repeated the run on
 the same database and GDS and ended SIGNOFF OPEN with 26 checks passed and
 slack open on its listed row (-5.9 ps on 3 ``bank_flit`` outputs at SS).
+
+Rebuild on a new machine (switch-route-4, switch-signoff-4)
+-----------------------------------------------------------
+
+The build folder was lost with the machine, so the switch was rebuilt from
+the committed scripts (``make mbx_switch-views``). Synthesis gave the same
+netlist (sha-256 8ac424ee...) also with the arrays mapped first. Routing
+took 3,490 s on eight threads, the ECO's first round 3,519 s and its second
+94 s, and the flow read -3.0 ps setup and +1.1 ps hold after the final
+stage. The four views came out byte for byte equal to those in ``views/``.
+
+``make signoff-mbx_switch`` (``signoff`` 1.6d, ``-j 4``, 1,854 s) ended
+SIGNOFF OPEN with 27 checks passed, lock among them, and slack open on its
+listed row with the figures of switch-signoff-3: -5.9 ps setup at SS on
+three ``bank_flit`` outputs, +1.1 ps hold at FF, 0.27% static drop (1.92 mV),
+5.60 mW, 32.4% utilization, 0 router and 0 DRC violations.

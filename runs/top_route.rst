@@ -154,5 +154,32 @@ bus crosses the bank to them from the switch. The router's M7 capacity over
 a partition is 3 a tile there, about a third of the real tracks, so the
 bus needs about 30 um of M7 and a jog in the north strip. The same holds
 for bank 1's bus, and about 2,300 of the overflow is lane wiring still
-taken across the switch. Whether the router's extra iterations clear this
-is the next run (top-gr-e).
+taken across the switch.
+
+Global route stage (top-gr-e, top-gr-f)
+---------------------------------------
+
+top-gr-e ran the stage as it stood, which fails on any overflow after up to
+50 extra iterations. The iterations took two to four minutes each on the
+loaded machine, and the run was stopped after 17 of them, at 80 minutes,
+since it could not have reached detailed routing in the session. A probe
+with ten iterations on the same database (top-gr-d) had ended at 9,532
+overflow::
+
+    Layer   Resource   Demand    Usage   Max H / Max V / Total overflow
+    M2      1757898    645860   36.74%     3 /  0 /      5
+    M3      2108307    680881   32.30%     0 /  1 /   2296
+    M4      1722366    617747   35.87%     3 /  0 /    217
+    M5      1583791    315069   19.89%     0 /  5 /   2682
+    M6      1170243    225128   19.24%     7 /  0 /   3018
+    M7      2234994    632369   28.29%     0 /  2 /   1314
+
+The stage now runs ten extra iterations with congestion allowed and passes
+what is left to detailed routing. top-gr-f, after DRT pin access, ended its
+global route at 11,818 overflow in 36 minutes. Its congestion report lists
+2,953 units between tiles, 2,952 of them vertical over bank 0, where the
+crossing nets are the ``store_flit`` bus, the injection wires of cores 0 to
+3 and the credit returns. On global route parasitics before repair, setup
+read -1,147.4 ps and hold -155.1 ps, on the wires that placement held from
+repair. ``repair_design`` on those parasitics was still in its first pass
+over 46,228 nets after 35 minutes when this record was written.

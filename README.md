@@ -12,15 +12,18 @@ project's own Yosys and OpenROAD scripts driven by make.
 
 ![top level after placement, run top-place-f: banks 0 and 1 across the north, the switch at the inner corner, banks 2 and 3 in the west arm, the notch to the southeast](runs/taimen_mbx_place.png)
 
-The design is **not signed off**. Both partitions are routed clean with their
-GDS, final views and a full sign-off run each in both modes, which ends
-SIGNOFF OPEN: every miss is listed in `signoff/pending`, and they are a few
-picoseconds of slack, the bank's slew pins and the register matching of the
-bank's RTL check. The top level has its
-clock tree, which its stage reads as balanced to every partition within
-12 ps while the project's clock report reads up to 368 ps across a boundary
-(not yet explained). Its global route still overflows over the partitions,
-so it has no routed database, GDS or full sign-off run yet (see Status).
+The design is **not signed off**. Both partitions were rebuilt from the
+committed scripts, are routed clean with their GDS and final views, and have
+a full sign-off run in both modes that ends SIGNOFF OPEN with 27 checks
+passed each. Their misses are listed in `signoff/pending`: slack (switch
+-5.9 ps, bank -27.8 ps setup and -1.4 ps hold) and the bank's slew pins. The
+bank's RTL check now passes, since synthesis maps the arrays to flops first.
+The top level has its clock tree and a global route whose overflow fell from
+713,196 to 11,818. Of the 2,953 units between tiles, all but one lie on the
+M7 crossings of bank 0, where the router counts about a third of the real
+tracks. Its repair on global route
+parasitics, detailed routing, GDS and full sign-off have not finished (see
+Status).
 
 ## Targets and results
 
@@ -34,18 +37,18 @@ uncertainties; before the clock tree the clock is ideal.
 | Sustained stores, four senders to four banks | at least 4.0 per cycle | 4.00 | function-3 (bench workload), commit 3c4017e |
 | Store to consume, no contention | at most 10 cycles | 8 | function-3, every run |
 | Credit back after consume | at most 6 cycles | 4 | function-3, every run |
-| Bank at 1.176 ns | met after routing | full sign-off: -4.4 ps setup at SS (one clock gate enable), -3.6 ps hold at FF (one SI pin); routing 0 violations, DRC, LVS, grid, IR, power and equivalence with the synthesized netlist pass; 62 slew misses; the RTL check leaves 4,742 registers unmatched or unproved; SIGNOFF OPEN with slack, electrical and rtl listed | bank-signoff-2 |
-| Switch at 1.176 ns | met after routing | full sign-off after the ECO stage: -5.9 ps setup at SS (3 `bank_flit` outputs, was -9.5 ps on 77), +1.1 ps hold at FF; routing, DRC, LVS, grid, IR and electrical pass; SIGNOFF OPEN with slack listed | switch-signoff-3 |
-| Top level at 1.176 ns | met after routing; -60 ps at placement | +15.1 ps placed (top-place-g); after the tree -20.5 ps setup, +7.9 ps hold (top-cts-g); with the crossing wires held from repair for global route, -266.2 ps on placement parasitics (top-cts-h); global route overflows (713,196) over the partitions | top-place-g, top-cts-g, top-cts-h, top-gr-b |
-| Hold, SS and FF | met | switch +1.1 ps at FF; bank -3.6 ps at FF (one endpoint); top +9.3 ps after the tree on placement parasitics | switch-signoff-2, bank-signoff-1, top-cts-h |
+| Bank at 1.176 ns | met after routing | full sign-off without the ECO stage: -27.8 ps setup at SS (4 endpoints at the input clock gate's enable), -1.4 ps hold at FF (2 endpoints); routing 0 violations, DRC, LVS, grid, IR, power, equivalence and the RTL check pass; 54 slew misses; SIGNOFF OPEN with slack and electrical listed | bank-signoff-3 |
+| Switch at 1.176 ns | met after routing | full sign-off after the ECO stage: -5.9 ps setup at SS (3 `bank_flit` outputs), +1.1 ps hold at FF; routing, DRC, LVS, grid, IR and electrical pass; SIGNOFF OPEN with slack listed | switch-signoff-3, switch-signoff-4 |
+| Top level at 1.176 ns | met after routing; -60 ps at placement | with band N at 124.7 um and the crossing wires held from repair, -450.7 ps placed and -541.9 ps after the tree on placement parasitics (the held wires at the platform's mean resistance); -1,147.4 ps on global route parasitics before repair; repair, detailed routing and sign-off not finished | top-place-k, top-cts-i, top-gr-f |
+| Hold, SS and FF | met | switch +1.1 ps at FF; bank -1.4 ps at FF (2 endpoints); top +10.0 ps after the tree on placement parasitics | switch-signoff-4, bank-signoff-3, top-cts-i |
 | Clock balance across partition boundaries | within 30 ps | partitions' registers within 12 ps of the top's 475 ps (slow, late) as the tree stage reads them; the clock report on the final partitions reads 44 to 368 ps, a disagreement not yet explained | top-cts-h, flat-s3 |
 | Port budgets (470/590/470/530 ps, APB 4.0 ns) | met at sign-off | constraints written; not judged on a routed database yet | |
 | SLVT share | at most 28% of cells | bank 0.0%, switch 2.8%, top 0.0% (18 cells) | bank-place-5, switch-route-3, top-place-f |
-| Utilization | bank 52%, switch 50% | bank 52.8%; switch 28.4%, a listed miss (its crossbar's wires overflowed global routing at 50%) | bank-place-5, switch-place-7 |
-| Outline | L with a southeast notch of about a quarter | 409.0 x 702.3 um box, notch 195.3 x 411.5 um (28.0%) | top-place-d |
-| Cells, bank / switch / top own | estimates 19,000 / 22,000 / 11,000 | 43,666 / 12,219 / 26,241 (size checks 57,000 / 66,000 / 33,000) | bank-place-5, switch-place-7, top-place-f |
-| Scan | full scan, chains balanced within 10% | bank 2 x 5,053, switch 2 x 1,630 flops; the top's 8 chains 6,683 / 6,682 / 6,225 (7.4% apart); every chain shifts in simulation | check-floorplan, check-scan |
-| Static IR drop | 3% per rail (top 1.0%, partitions 2.0%) | switch 0.27% (1.91 mV), bank 0.44% (3.06 mV); top not run | switch-signoff-1, bank-signoff-1 |
+| Utilization | bank 52%, switch 50% | bank 55.5% at sign-off; switch 28.4% placed (32.4% at sign-off), a listed miss (its crossbar's wires overflowed global routing at 50%) | bank-signoff-3, switch-place-7 |
+| Outline | L with a southeast notch of about a quarter | 409.0 x 729.5 um box, notch 195.3 x 411.5 um (26.9%) | top-place-k |
+| Cells, bank / switch / top own | estimates 19,000 / 22,000 / 11,000 | 43,618 / 12,219 / 26,241 (size checks 57,000 / 66,000 / 33,000) | bank-place-6, switch-place-7, top-place-k |
+| Scan | full scan, chains balanced within 10% | the top's 8 chains 6,659 / 6,204 / 6,204 / 6,204 / 6,659 / 6,204 / 6,204 / 6,201 flops (7.3% apart), each bank 2 chains, the switch 2; every chain shifts in simulation on the placed netlists | check-floorplan (top-place-k), check-scan (earlier runs) |
+| Static IR drop | 3% per rail (top 1.0%, partitions 2.0%) | switch 0.27% (1.92 mV), bank 0.43% (3.04 mV); top not run | switch-signoff-4, bank-signoff-3 |
 | Coverage, mutants | 90% lines and branches; mutant bars | 100% lines at every level, branches 100% / 100% / 99.4%; mutant bars passed, survivors answered | function-3 |
 
 ## Status
@@ -58,33 +61,37 @@ runs, coverage and mutants, and the project's own checks
 (`doc/checks.rst`). The RTL is frozen at commit 511e82b (`doc/plan.rst`,
 section RTL freeze).
 
-Both partitions are routed clean, with GDS, final views (one session a
-corner) and a full sign-off run in both modes:
+Both partitions were rebuilt on a new machine from the committed scripts,
+are routed clean, and have GDS, final views (one session a corner) and a
+full sign-off run in both modes:
 
-- `mbx_switch` (switch-signoff-3, after the ECO stage `flow/eco.tcl`,
-  `make LEVEL-eco`): SIGNOFF OPEN, 26 checks pass and slack (-5.9 ps on 3
-  `bank_flit` outputs) is open on its listed row. See
-  `runs/switch_signoff.rst`.
-- `mbx_bank` (bank-signoff-2): SIGNOFF OPEN, 25 checks pass and slack
-  (-4.4 ps setup, -3.6 ps hold, one endpoint each), electrical (62 slew
-  pins) and rtl are open on their listed rows. See `runs/bank_signoff.rst`.
-  The rtl check leaves 4,735 registers of the slot and entry arrays without
-  partner, since synthesis maps them as memories and renames them; the
-  equivalence with the synthesized netlist passes.
+- `mbx_switch` (switch-signoff-4, after the ECO stage `flow/eco.tcl`): the
+  rebuild reproduced the committed views byte for byte. SIGNOFF OPEN, 27
+  checks pass and slack (-5.9 ps on 3 `bank_flit` outputs) is open on its
+  listed row. See `runs/switch_signoff.rst`.
+- `mbx_bank` (bank-signoff-3, synthesis with the arrays mapped first, no
+  ECO stage yet): SIGNOFF OPEN, 27 checks pass, the RTL check among them,
+  and slack (-27.8 ps setup on 4 endpoints at the input clock gate, -1.4 ps
+  hold on 2) and electrical (54 slew pins at SS) are open on their listed
+  rows. See `runs/bank_signoff.rst`.
 
 Open:
 
-- The top level: its clock tree is built and balanced (top-cts-h), but its
-  global route overflows over the partitions (`runs/top_route.rst`), so
-  detailed routing, GDS, power, IR drop and its full sign-off run in both
-  modes have not run. The crossing nets' pins are to be aligned with their
-  lanes next.
-- Flat timing and the clock report on the final partitions and the top's
-  tree database (flat-s3) ran and fail (`doc/checks.rst`); the top has no
-  final netlist or SPEF yet.
-- The bank's RTL check: synthesis is to keep register names at the next bank
-  run. The switch's utilization (28.4% against 50%) stays listed.
-- Both ECOs.
+- The top level. Its band N was raised to 124.7 um for the wiring above the
+  switch, and its global route was given M8 at no capacity, without which
+  the router blocked M7 over every partition (`runs/top_route.rst`). The
+  stage with ten extra iterations and congestion allowed (top-gr-f) leaves
+  11,818 overflow on the layers. Of the 2,953 units between tiles, all but
+  one lie over bank 0's M7 crossings, where the router counts about a third
+  of the real M7 tracks; detailed routing is to judge them. Its repair
+  on global route parasitics had not finished when this was written, so the
+  top has no routed database, GDS, power, IR drop or full sign-off run.
+- Flat timing and the clock report need the top's final netlist and SPEF.
+  The clock report's disagreement with the tree stage (flat-s3) is not
+  explained.
+- The bank's ECO stage (slack and slew), the switch's residual -5.9 ps, and
+  the switch's utilization (28.4% against 50%), which stays listed.
+- Both functional ECOs.
 
 Open items of the sign-off command and of the floorplan check stand in
 `signoff/pending`.
@@ -94,22 +101,24 @@ Open items of the sign-off command and of the floorplan check stand in
     make model                   # the two Murphi models (outside CI)
     make bench                   # signoff --only lock,design,bench,coverage,mutants at every level
     make mbx_bank-place          # synthesis to a placed database (also mbx_switch, taimen_mbx)
-    make mbx_bank-final          # clock tree, routing, ECO, fill, extraction and GDS of a partition
+    make mbx_bank-final          # clock tree, routing, ECO (levels in ECO_LEVELS), fill, extraction and GDS
     make mbx_bank-views          # the partition's abstract and its slow, typical and fast Liberty
     make check-floorplan-mbx_bank
     make -j2 checks              # the project's own checks (doc/checks.rst)
     make early                   # signoff --early at every level
     make ci                      # what .ci/run runs
-    make signoff                 # full signoff at every level (needs routed databases)
+    make signoff                 # each level through its final stage, then its full sign-off run
+    make publish-views-mbx_bank  # a routed partition's views into views/ (also mbx_switch)
+    make publish-sources         # the top's supply points into signoff/taimen_mbx.sources.toml
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
 checks of every level with coverage and mutants, places both partitions and
 synthesizes the top, then runs the early sign-off of every level (the top's on
 the partition views committed in `views/`), the partitions' floorplan and scan
 check and the four-state reset run. In a clean clone with an empty HOME it
-passed (exit 0, SIGNOFF PARTIAL at every level, the switch's floorplan check
-OPEN on its listed utilization, the top's early run on the final partition
-views) in 1,182 s on commit d556ee9.
+passed (SIGNOFF PARTIAL at every level, the switch's floorplan check OPEN on
+its listed utilization, the top's early run on the partition views) in
+1,153 s on commit 2ebc591.
 
 ## Tools
 
