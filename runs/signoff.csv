@@ -3,31 +3,31 @@ mbx_bank,bench_cycles,3795
 mbx_bank,bench_stores_per_cycle,4
 mbx_bank,bench_workload_end_ns,1897.5
 mbx_bank,bench_workload_start_ns,486.3
-mbx_bank,cell_area_um2,7923.44
-mbx_bank,core_area_um2,34803.9
-mbx_bank,die_area_um2,36434.8
+mbx_bank,cell_area_um2,7886.06
+mbx_bank,core_area_um2,34803.95
+mbx_bank,die_area_um2,36434.81
 mbx_bank,excepted_endpoints,2
 mbx_bank,exceptions,2
-mbx_bank,hold_slack_ns,-0.003605
-mbx_bank,period_ns,1.176
-mbx_bank,power_mw,58.0022
-mbx_bank,setup_slack_ns,-0.004403
-mbx_bank,synth_cells,43658
-mbx_bank,timed_endpoints,43816
-mbx_bank,wire_length_um,486394
+mbx_bank,hold_slack_ns,-0.001443
+mbx_bank,period_ns,1.18
+mbx_bank,power_mw,57.91
+mbx_bank,setup_slack_ns,-0.027837
+mbx_bank,synth_cells,43610
+mbx_bank,timed_endpoints,43624
+mbx_bank,wire_length_um,477349.92
 mbx_switch,bench_cycles,3795
 mbx_switch,bench_stores_per_cycle,4
 mbx_switch,bench_workload_end_ns,1897.5
 mbx_switch,bench_workload_start_ns,486.3
 mbx_switch,cell_area_um2,3024.17
 mbx_switch,core_area_um2,9442.88
-mbx_switch,die_area_um2,10345.9
+mbx_switch,die_area_um2,10345.91
 mbx_switch,excepted_endpoints,2
 mbx_switch,exceptions,2
 mbx_switch,hold_slack_ns,0.001063
-mbx_switch,period_ns,1.176
-mbx_switch,power_mw,5.59945
+mbx_switch,period_ns,1.18
+mbx_switch,power_mw,5.6
 mbx_switch,setup_slack_ns,-0.005854
 mbx_switch,synth_cells,12219
 mbx_switch,timed_endpoints,14450
-mbx_switch,wire_length_um,380252
+mbx_switch,wire_length_um,380252.26
