@@ -91,7 +91,7 @@ gives one that differs from the traced length.
      - Result
    * - ``mbx_bank``
      - 2
-     - 5,019 and 5,019
+     - 5,029 and 5,029
      - inverted
      - PASS
    * - ``mbx_switch``
@@ -101,14 +101,15 @@ gives one that differs from the traced length.
      - PASS
    * - ``taimen_mbx``
      - 8
-     - 6,649 (chains 0 and 4), 6,191 (1, 2, 3, 5, 6), 6,190 (7)
+     - 6,659 (chains 0 and 4), 6,204 (1, 2, 3, 5, 6), 6,201 (7)
      - inverted on odd lengths
      - PASS
 
-These are the placed databases of bank-place-4, switch-place-6 and
-top-place-c. Verilator took 4.6 minutes to build the bank's bench, 2.2 for
-the switch and about half an hour for the whole block on one thread. Each
-simulation runs in about a second.
+The last run (scan-s4, ``make CHECK_DIR=build/checks-s4 check-scan``) read
+the placed databases of bank-place-6, switch-place-7 (rebuilt) and
+top-place-k. The routed partitions keep the placed chains, since neither the
+tree nor repair restitches them. Building the whole block's bench took
+about 25 minutes on two threads, and each simulation runs in seconds.
 
 Four-state reset run
 --------------------

@@ -47,7 +47,7 @@ uncertainties; before the clock tree the clock is ideal.
 | Utilization | bank 52%, switch 50% | bank 55.5% at sign-off; switch 28.4% placed (32.4% at sign-off), a listed miss (its crossbar's wires overflowed global routing at 50%) | bank-signoff-3, switch-place-7 |
 | Outline | L with a southeast notch of about a quarter | 409.0 x 729.5 um box, notch 195.3 x 411.5 um (26.9%) | top-place-k |
 | Cells, bank / switch / top own | estimates 19,000 / 22,000 / 11,000 | 43,618 / 12,219 / 26,241 (size checks 57,000 / 66,000 / 33,000) | bank-place-6, switch-place-7, top-place-k |
-| Scan | full scan, chains balanced within 10% | the top's 8 chains 6,659 / 6,204 / 6,204 / 6,204 / 6,659 / 6,204 / 6,204 / 6,201 flops (7.3% apart), each bank 2 chains, the switch 2; every chain shifts in simulation on the placed netlists | check-floorplan (top-place-k), check-scan (earlier runs) |
+| Scan | full scan, chains balanced within 10% | the top's 8 chains 6,659 / 6,204 / 6,204 / 6,204 / 6,659 / 6,204 / 6,204 / 6,201 flops (7.3% apart), each bank 2 chains, the switch 2; every chain of every level shifts in simulation on this session's placed netlists | check-floorplan (top-place-k), check-scan (scan-s4) |
 | Static IR drop | 3% per rail (top 1.0%, partitions 2.0%) | switch 0.27% (1.92 mV), bank 0.43% (3.04 mV); top not run | switch-signoff-4, bank-signoff-3 |
 | Coverage, mutants | 90% lines and branches; mutant bars | 100% lines at every level, branches 100% / 100% / 99.4%; mutant bars passed, survivors answered | function-3 |
 
