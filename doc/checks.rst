@@ -107,8 +107,9 @@ gives one that differs from the traced length.
 
 The last run (scan-s4, ``make CHECK_DIR=build/checks-s4 check-scan``) read
 the placed databases of bank-place-6, switch-place-7 (rebuilt) and
-top-place-k. The routed partitions keep the placed chains, since neither the
-tree nor repair restitches them. Building the whole block's bench took
+top-place-k. A second run (scan-s4r) shifted both routed partitions, from
+the final databases of bank-route-7 and switch-route-4, with the same chain
+lengths and passed. Building the whole block's bench took
 about 25 minutes on two threads, and each simulation runs in seconds.
 
 Four-state reset run
