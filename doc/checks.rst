@@ -167,9 +167,9 @@ figure. The top has no utilization target, and the placed top reads 16.4%.
   explains by contention or by the message ahead of it is left out, and any
   message that the bench reports late without such a cause is a miss.
 
-The last run (targets-s3) read the placed databases of bank-place-5,
-switch-place-7 and top-place-j and the bench logs of the bank's sign-off run
-bank-signoff-1, whose bench is the top's with all eleven tests, and printed
+The last run (targets-s4) read the placed databases of bank-place-6,
+switch-place-7 (rebuilt) and top-place-k and the bench logs of the bank's
+sign-off run bank-signoff-3, whose bench is the top's with all eleven tests, and printed
 the following. The one failure, the switch's utilization, stands in
 ``signoff/pending``. An earlier run failed on one pin, ``cons_data[2047]``,
 which the pin placer had put at the die's southwest corner. That pin now
@@ -198,13 +198,13 @@ starts four rows above the die's south edge.
      - none
      - PASS
    * - SLVT share ``mbx_bank``, at most 28%
-     - 0.0% (16 of 43,538)
+     - 0.0% (10 of 43,402)
      - PASS
    * - SLVT share ``mbx_switch``, at most 28%
      - 1.2% (198 of 16,872)
      - PASS
    * - SLVT share ``taimen_mbx``, at most 28%
-     - 1.3% (479 of 36,425)
+     - 1.5% (528 of 36,401)
      - PASS
    * - West strip, 596 wires, at least 18.56 um
      - 19.01 um
@@ -213,13 +213,13 @@ starts four rows above the die's south edge.
      - 31.86 um
      - PASS
    * - Band N, 1,772 wires, at least 97.20 um
-     - 97.47 um
+     - 124.74 um
      - PASS
    * - North strip, at least 6.00 um
      - 6.21 um
      - PASS
    * - Cells ``mbx_bank``, plan 43,700 within 10%
-     - 43,658 (-0.1%)
+     - 43,610 (-0.2%)
      - PASS
    * - Cells ``mbx_switch``, plan 12,200 within 10%
      - 12,219 (+0.2%)
