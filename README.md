@@ -43,7 +43,7 @@ uncertainties; before the clock tree the clock is ideal.
 | Hold, SS and FF | met | switch +1.1 ps at FF; bank -1.4 ps at FF (2 endpoints); top +10.0 ps after the tree on placement parasitics | switch-signoff-4, bank-signoff-3, top-cts-i |
 | Clock balance across partition boundaries | within 30 ps | partitions' registers within 12 ps of the top's 475 ps (slow, late) as the tree stage reads them; the clock report on the final partitions reads 44 to 368 ps, a disagreement not yet explained | top-cts-h, flat-s3 |
 | Port budgets (470/590/470/530 ps, APB 4.0 ns) | met at sign-off | constraints written; not judged on a routed database yet | |
-| SLVT share | at most 28% of cells | bank 0.0%, switch 2.8%, top 0.0% (18 cells) | bank-place-5, switch-route-3, top-place-f |
+| SLVT share | at most 28% of cells | bank 0.0%, switch 1.2%, top 1.5% of the placed cells | targets-s4 |
 | Utilization | bank 52%, switch 50% | bank 55.5% at sign-off; switch 28.4% placed (32.4% at sign-off), a listed miss (its crossbar's wires overflowed global routing at 50%) | bank-signoff-3, switch-place-7 |
 | Outline | L with a southeast notch of about a quarter | 409.0 x 729.5 um box, notch 195.3 x 411.5 um (26.9%) | top-place-k |
 | Cells, bank / switch / top own | estimates 19,000 / 22,000 / 11,000 | 43,618 / 12,219 / 26,241 (size checks 57,000 / 66,000 / 33,000) | bank-place-6, switch-place-7, top-place-k |
