@@ -514,6 +514,10 @@ Planted faults
      - The switch as its ports alone (``tests/faults/mbx_switch_shell.v``)
      - ``u_switch``: not linked to a netlist of ``mbx_switch`` with registers,
        no parasitics, no endpoints inside, FAIL
+   * - ``check-flat-timing-fault`` (second session)
+     - The top's SPEF left out while the partitions keep theirs
+     - every partition copy: parasitics while the top has none, FAIL
+       (run on the placed databases of this session)
    * - ``check-clocks-fault``
      - Every register of the switch clocked 40 ps late
        (``tests/faults/switch_clock_late.tcl``)
