@@ -107,3 +107,12 @@ and the slew pins are the same consume skid spare registers. Both are what
 the ECO stage is for, and it has not run on this database.
 
 .. image:: mbx_bank_final.png
+
+The ECO stage was then started on bank-route-7's routed database in a
+scratch build (bank-eco-1). Its first round resized 20 cells, swapped 7
+thresholds and added one, which took setup TNS at SS from -55.8 to
+-31.1 ps on the flow's extraction but left the worst path at the clock
+gate's enable at -27.2 ps and hold at -1.7 ps. The round was stopped in its
+reroute, at 22.9 GB, to leave memory to the top's detailed routing, so its
+database was not kept. Sizing did not move the enable path, whose cause
+was not analysed in this session.

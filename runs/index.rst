@@ -571,7 +571,25 @@ something.
      - 26,241
      - 409.0 x 729.5
    * - top-gr-f
-     - global route stage, congestion allowed
+     - global route stage, repair stopped
+     - -1,147.4
+     - -289,667
+     - -155.1
+     - 11,818
+     - \-
+     - 26,241
+     - 409.0 x 729.5
+   * - bank-eco-1
+     - ECO round 1, stopped in reroute
+     - -27.2
+     - -31.1
+     - -1.7
+     - \-
+     - \-
+     - 43,618
+     - 194.7 x 187.1
+   * - top-gr-g
+     - global route, no repair
      - -1,147.4
      - -289,667
      - -155.1

@@ -181,5 +181,10 @@ global route at 11,818 overflow in 36 minutes. Its congestion report lists
 crossing nets are the ``store_flit`` bus, the injection wires of cores 0 to
 3 and the credit returns. On global route parasitics before repair, setup
 read -1,147.4 ps and hold -155.1 ps, on the wires that placement held from
-repair. ``repair_design`` on those parasitics was still in its first pass
-over 46,228 nets after 35 minutes when this record was written.
+repair. ``repair_design`` on those parasitics was still in its first pass over
+46,228 nets after 110 minutes, with no progress line, and it was stopped.
+
+So that detailed routing could start in the session, the stage was run
+again with ``SKIP_REPAIR`` set (top-gr-g), which writes the database after
+global routing. It gave the same 11,818 overflow and the same slack, and
+detailed routing started from it (top-route-a).
