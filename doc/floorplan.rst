@@ -127,18 +127,22 @@ and 145 consume wires (144 out, 1 in).
        from the west edge
      - 1,772
      - 18.23
-     - 97.47
+     - 97.47 (124.74 built)
    * - South
      - Consume of cores 12 to 15, from bank 3's pins to the west edge
      - 580
      - 18.23
      - 31.86
 
-Band N is also at least as tall as the switch. At 97.47 um it leaves 22.78 um
-between the switch and banks 0 and 1, where the store and credit wires of
-those banks turn towards their M7 crossings, and the 55.89 um east of the
-switch hold lanes 0 to 7 beside the switch's east pins. Lanes 8 to 15 stand
-west of the switch, beside its west pins.
+Band N is also at least as tall as the switch plus a 50 um strip above it.
+That strip carries the lanes' wires to the switch's 1,402 north inputs and
+the store and credit wires of banks 0 and 1, which turn there towards their
+M7 crossings: about 1,850 horizontal wires at the switch's west end in the
+global route of top-gr-c, 60% of the strip's M2, M4 and M6 tracks. At the
+97.47 um that the band's own wires need, the strip was 22.78 um and global
+routing overflowed in it and across the switch (``runs/top_route.rst``), so
+band N is 124.74 um. The lanes and the rest of the top's logic stand in
+the 55.89 um east of the switch and in the rows west of and above it.
 
 Widths are rounded up to the partition grid (west strip) or to whole rows.
 The north strip is at least 6 um, and 6.21 um once the height is rounded to
@@ -158,8 +162,8 @@ Outline
 The width is the west strip, bank 1, the grid step between the banks and
 bank 0: 19.008 + 194.724 + 0.54 + 194.724 = 408.996 um. The height is the
 south strip, bank 3, the channel, bank 2, band N, the north bank row and the
-north strip: 31.86 + 187.11 + 5.4 + 187.11 + 97.47 + 187.11 + 6 = 702.06 um,
-rounded up to 702.27 um (2,601 rows).
+north strip: 31.86 + 187.11 + 5.4 + 187.11 + 124.74 + 187.11 + 6 = 729.33 um,
+rounded up to 729.54 um (2,702 rows).
 
 .. list-table::
    :header-rows: 1
@@ -169,16 +173,16 @@ rounded up to 702.27 um (2,601 rows).
      - Size, um
      - Area, um2
    * - Bounding box
-     - 408.996 x 702.27
-     - 287,226
+     - 408.996 x 729.54
+     - 298,379
    * - Notch
      - 195.264 x 411.48
      - 80,348
    * - Die (L)
      -
-     - 206,878
+     - 218,031
 
-The notch is 28.0% of the bounding box. Its west edge is the east edge of
+The notch is 26.9% of the bounding box. Its west edge is the east edge of
 banks 2 and 3, and its north edge is the south edge of band N.
 
 Pins
