@@ -215,11 +215,11 @@ function-3, so R1, R2, R4 (at SLOTS 64), R5, R7, R8, R10, R13, S1 to S5 and
 M1 are met there, and both Murphi models pass. The workload at SLOTS 128 was
 run before SLOTS was set to 64 and not since. R9 is met by the scan shift
 check (``check-scan``), which shifts every chain of every level on the
-placed netlists. R12 is answered by the first synthesis and the corrected
-sizes of the plan. The floorplan check on the top's placed database
-(top-place-g) finds the L outline (409.0 x 702.3 um, notch 195.3 x 411.5 um,
-28.0%, R14), every signal pin on its planned side and no pin on the notch
-edges, and passes. R6's grant path has +183.0 ps in top-place-d.
+placed netlists (scan-s4) and of the routed partitions (scan-s4r). R12 is
+answered by the first synthesis and the corrected sizes of the plan. The
+floorplan check on the top's placed database (top-place-k) finds the L
+outline (409.0 x 729.5 um, notch 195.3 x 411.5 um, 26.9%, R14), every
+signal pin on its planned side and no pin on the notch edges, and passes. R6's grant path has +183.0 ps in top-place-d.
 
 The top's global route (``runs/top_route.rst``) first overflowed over the
 partitions (top-gr-a, top-gr-b), because the router blocked M7 over them
