@@ -84,8 +84,12 @@ Open:
   11,818 overflow on the layers. Of the 2,953 units between tiles, all but
   one lie over bank 0's M7 crossings, where the router counts about a third
   of the real M7 tracks; detailed routing is to judge them. Its repair
-  on global route parasitics had not finished when this was written, so the
-  top has no routed database, GDS, power, IR drop or full sign-off run.
+  on global route parasitics (`repair_design` on 46,228 nets) had not ended
+  its first pass after 110 minutes and was stopped. Detailed routing was
+  started from the unrepaired global route (top-gr-g, top-route-a), whose
+  setup reads -1,147 ps on the held crossing wires; it had not finished when
+  this was written, so the top has no routed database, GDS, power, IR drop
+  or full sign-off run.
 - Flat timing and the clock report need the top's final netlist and SPEF.
   The clock report's disagreement with the tree stage (flat-s3) is not
   explained.
