@@ -114,5 +114,13 @@ thresholds and added one, which took setup TNS at SS from -55.8 to
 -31.1 ps on the flow's extraction but left the worst path at the clock
 gate's enable at -27.2 ps and hold at -1.7 ps. The round was stopped in its
 reroute, at 22.9 GB, to leave memory to the top's detailed routing, so its
-database was not kept. Sizing did not move the enable path, whose cause
-was not analysed in this session.
+database was not kept. Sizing did not move the enable path, and the
+sign-off report shows why. The input delay of ``store_valid`` (916 ps) is
+counted from the clock arrival that sign-off takes for the port, here
+300.9 ps at a register behind an entry's clock gate, so the data reaches
+the input clock gate's enable at 1,257.2 ps after 40.3 ps of buffer and
+wire. The input clock gate itself stands near the root of the tree and is
+clocked at 139.4 ps, which with 35 ps of uncertainty and 51 ps of setup
+requires the enable by 1,229.4 ps. The miss is the 161.5 ps between the
+gate's clock and the reference arrival, not logic; a later clock at the
+gate, or a gate clocked from further down the tree, is the fix to try.
