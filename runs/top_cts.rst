@@ -248,3 +248,23 @@ parasitics at the slow corner (setup) and the fast corner (hold)::
     worst setup slack  -20.5 ps (TNS -20.5 ps, gen_lane[0].u_lane/head_receiver_q[3])
     worst hold slack    +7.9 ps (TNS 0)
     slew violations     896 (left to the global route stage)
+
+Clock report on the rebuilt tree (clocks-s4)
+--------------------------------------------
+
+The clock report was run again on top-cts-i (the top's netlist with its
+placement wire estimate, ``set_wire_rc -clock -layer M5``) against the final
+netlists and SPEF of bank-route-7 and switch-route-4. It fails every
+boundary, with the partitions' registers at 507 ps (bank 3), 665 (bank 2),
+829 (bank 1), 864 (bank 0) and 803 (switch) on average, and the top's at
+833 ps. OpenSTA times the trunk from that SPEF at 136.6 ps for
+``clock_channel_buffer``, 108.5 ps for ``clock_band_buffer``, 116.5 ps for
+bank 1's riser and 105.5 ps for its branch buffer, which puts bank 1's clock
+pin at 594 ps. The fresh OpenROAD session that the tree stage balances with
+reads that pin at 178 ps, while the sessions that add buffers read 573 ps
+and the trunk's 220 um wires at about 137 ps, as the flat run does. The
+fresh reading is therefore the one that disagrees, and the balance of the
+branches was set on it, which leaves banks 2 and 3 early by their shorter
+trunk. Why the fresh session under-reads the trunk is not known yet; the
+figures of the sessions after the tree (top-cts-g to -i) that were taken
+from it are suspect for the same reason.

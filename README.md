@@ -91,8 +91,12 @@ Open:
   this was written, so the top has no routed database, GDS, power, IR drop
   or full sign-off run.
 - Flat timing and the clock report need the top's final netlist and SPEF.
-  The clock report's disagreement with the tree stage (flat-s3) is not
-  explained.
+  On the rebuilt tree the clock report (clocks-s4) and the tree stage
+  disagree again, and the trunk's delays locate it: OpenSTA on the written
+  wire estimate, and the OpenROAD sessions that add buffers, time bank 1's
+  clock pin at about 590 ps, while the fresh session that the tree was
+  balanced with reads 178 ps. The tree's balance rests on that reading and
+  must be redone once its cause is found (`runs/top_cts.rst`).
 - The bank's ECO stage (slack and slew), the switch's residual -5.9 ps, and
   the switch's utilization (28.4% against 50%), which stays listed.
 - Both functional ECOs.
