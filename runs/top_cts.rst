@@ -268,3 +268,25 @@ branches was set on it, which leaves banks 2 and 3 early by their shorter
 trunk. Why the fresh session under-reads the trunk is not known yet; the
 figures of the sessions after the tree (top-cts-g to -i) that were taken
 from it are suspect for the same reason.
+
+The cause was found the same evening. The balance and repair sessions read
+the database with the constraints of an unbuilt tree, estimated the wires,
+and only then read the constraints again with the tree marked as built. With
+ideal clocks the wire estimate leaves the clock nets out, so the trunk had
+no wire at all in those sessions: ``clock_channel_buffer_out`` had 0 fF of
+wire estimated after the ideal constraints and 33.0 fF after the propagated
+ones, in two sessions on the same database. The sessions that add buffers
+had re-estimated after reading the constraints again, which is why they read
+the trunk correctly; the "stale" figures recorded above were the right
+ones. Both sessions now mark the tree as built before they read the
+database.
+
+top-cts-j repeated the three tree sessions on top-place-k with that order.
+The balance then saw the trunk: bank 0 latest at 904.5 ps, bank 3 at
+405.7 ps, and it put 20 delay buffers on bank 3's branch, 11 on bank 2's,
+7 on the switch's and 4 on bank 1's. Read afresh after repair, the
+partitions' registers are at 904.5 to 944.7 ps and the top's at 913.7 ps,
+and every session now reads the same figures. Setup on placement
+parasitics is -503.0 ps (on the held crossing wires), hold -28.3 ps after
+4,593 hold buffers, with 2,867 lines of slew and capacitance violations
+left to the global route stage.

@@ -1,12 +1,14 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 source $flow_dir/taimen_mbx/clock.tcl
+# The tree is marked as built before the database is read, so that the constraints propagate the
+# clocks before the wires are estimated. With ideal clocks the estimate leaves the clock nets
+# without wires, and the trunk read 178 ps at bank 1's pin against 594 ps (clocks-s4).
+set ::clock_tree_built 1
 read_checkpoint $build/5_cts_tree.odb
 
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $flow_dir/sdc/$level.sdc
 
 # balance
 # The registers of the whole block are balanced to the latest of them: the top's own tree is

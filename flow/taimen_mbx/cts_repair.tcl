@@ -1,13 +1,15 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 source $flow_dir/taimen_mbx/clock.tcl
+# The tree is marked as built before the database is read, so that the constraints propagate the
+# clocks before the wires are estimated. With ideal clocks the estimate leaves the clock nets
+# without wires, and the trunk read 178 ps at bank 1's pin against 594 ps (clocks-s4).
+set ::clock_tree_built 1
 read_checkpoint $build/5_cts_balance.odb
 source $flow_dir/taimen_mbx/obstacles.tcl
 
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $flow_dir/sdc/$level.sdc
 report_partition_latency
 
 report_worst_slack -max -digits 1
