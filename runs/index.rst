@@ -597,6 +597,15 @@ something.
      - \-
      - 26,241
      - 409.0 x 729.5
+   * - top-cts-j
+     - clock tree, wires estimated with the tree built
+     - -503.0
+     - -162,139
+     - -28.3
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

@@ -290,3 +290,13 @@ and every session now reads the same figures. Setup on placement
 parasitics is -503.0 ps (on the held crossing wires), hold -28.3 ps after
 4,593 hold buffers, with 2,867 lines of slew and capacitance violations
 left to the global route stage.
+
+The clock report on top-cts-j against the final partitions (clocks-s4b)
+still fails, but by 54 to 100 ps instead of up to 422 ps. The partitions'
+boundary registers average 863.4 ps (bank 0) to 902.1 ps (bank 1), and the
+top's 832.9 ps, with its own boundary registers spread from 803.0 to
+933.2 ps. The tree stage balances the mean of all the top's registers
+(913.7 ps) to the partitions, not the registers at the boundaries, and the
+lane registers that face the switch and banks come out about 60 ps early.
+Balancing those registers, and the spread inside the top's tree, is the next
+step.

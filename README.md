@@ -41,7 +41,7 @@ uncertainties; before the clock tree the clock is ideal.
 | Switch at 1.176 ns | met after routing | full sign-off after the ECO stage: -5.9 ps setup at SS (3 `bank_flit` outputs), +1.1 ps hold at FF; routing, DRC, LVS, grid, IR and electrical pass; SIGNOFF OPEN with slack listed | switch-signoff-3, switch-signoff-4 |
 | Top level at 1.176 ns | met after routing; -60 ps at placement | with band N at 124.7 um and the crossing wires held from repair, -450.7 ps placed and -541.9 ps after the tree on placement parasitics (the held wires at the platform's mean resistance); -1,147.4 ps on global route parasitics before repair; repair, detailed routing and sign-off not finished | top-place-k, top-cts-i, top-gr-f |
 | Hold, SS and FF | met | switch +1.1 ps at FF; bank -1.4 ps at FF (2 endpoints); top +10.0 ps after the tree on placement parasitics | switch-signoff-4, bank-signoff-3, top-cts-i |
-| Clock balance across partition boundaries | within 30 ps | partitions' registers within 12 ps of the top's 475 ps (slow, late) as the tree stage reads them; the clock report on the final partitions reads 44 to 368 ps, a disagreement not yet explained | top-cts-h, flat-s3 |
+| Clock balance across partition boundaries | within 30 ps | the tree stage reads the partitions' registers at 904.5 to 944.7 ps against the top's 913.7 ps; the clock report on the final partitions reads 54 to 100 ps across the boundaries, a listed miss of the next tree run | top-cts-j, clocks-s4b |
 | Port budgets (470/590/470/530 ps, APB 4.0 ns) | met at sign-off | constraints written; not judged on a routed database yet | |
 | SLVT share | at most 28% of cells | bank 0.0%, switch 1.2%, top 1.5% of the placed cells | targets-s4 |
 | Utilization | bank 52%, switch 50% | bank 55.5% at sign-off; switch 28.4% placed (32.4% at sign-off), a listed miss (its crossbar's wires overflowed global routing at 50%) | bank-signoff-3, switch-place-7 |
@@ -91,12 +91,15 @@ Open:
   this was written, so the top has no routed database, GDS, power, IR drop
   or full sign-off run.
 - Flat timing and the clock report need the top's final netlist and SPEF.
-  On the rebuilt tree the clock report (clocks-s4) and the tree stage
-  disagree again, and the trunk's delays locate it: OpenSTA on the written
-  wire estimate, and the OpenROAD sessions that add buffers, time bank 1's
-  clock pin at about 590 ps, while the fresh session that the tree was
-  balanced with reads 178 ps. The tree's balance rests on that reading and
-  must be redone once its cause is found (`runs/top_cts.rst`).
+  The clock report's disagreement with the tree stage had a cause in the
+  flow: the balance and repair sessions estimated the wires under ideal
+  clocks, which leaves the clock nets without wires, so the tree was
+  balanced on a trunk without delay. With that fixed (top-cts-j), the
+  report on the tree and the final partitions (clocks-s4b) fails by 54 to
+  100 ps instead of up to 422 ps, since the top's boundary registers
+  (832.9 ps on average) are balanced as part of all its registers rather
+  than to the partitions (863 to 902 ps). The top's global route and first
+  detailed route were run on the earlier, unbalanced tree.
 - The bank's ECO stage (slack and slew), the switch's residual -5.9 ps, and
   the switch's utilization (28.4% against 50%), which stays listed.
 - Both functional ECOs.
