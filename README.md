@@ -10,7 +10,7 @@ one switch partition `mbx_switch` routes stores to four bank partitions
 SystemVerilog, and the block is implemented in ASAP7 at 850 MHz with the
 project's own Yosys and OpenROAD scripts driven by make.
 
-![top level after placement, run top-place-f: banks 0 and 1 across the north, the switch at the inner corner, banks 2 and 3 in the west arm, the notch to the southeast](runs/taimen_mbx_place.png)
+![top level after placement, run top-place-k: banks 0 and 1 across the north, band N with the switch at the inner corner and the lanes in the rows above and east of it, banks 2 and 3 in the west arm, the notch to the southeast](runs/taimen_mbx_place.png)
 
 The design is **not signed off**. Both partitions were rebuilt from the
 committed scripts, are routed clean with their GDS and final views, and have
