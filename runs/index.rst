@@ -606,6 +606,24 @@ something.
      - \-
      - 26,241
      - 409.0 x 729.5
+   * - top-route-a
+     - detailed routing on top-gr-g, second pass unfinished
+     - \-
+     - \-
+     - \-
+     - \-
+     - 25,962 after pass 1
+     - 26,241
+     - 409.0 x 729.5
+   * - top-gr-h
+     - global route on top-cts-j, no repair
+     - -1,112.9
+     - -294,199
+     - -53.7
+     - 12,039
+     - \-
+     - 26,241
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

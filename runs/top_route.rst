@@ -188,3 +188,22 @@ So that detailed routing could start in the session, the stage was run
 again with ``SKIP_REPAIR`` set (top-gr-g), which writes the database after
 global routing. It gave the same 11,818 overflow and the same slack, and
 detailed routing started from it (top-route-a).
+
+First detailed route (top-route-a) and the corrected tree (top-gr-h)
+--------------------------------------------------------------------
+
+top-route-a routed top-gr-g's guides on eight threads. Its first pass took
+71 minutes and ended at 25,962 violations, spread over M2 to M7 rather than
+gathered on M7 over bank 0 (M7: 117 shorts, 394 spacing, 1,038 end-of-line
+keep-out, 293 end-of-line and 24 rechecks). No wire went onto M8 or M9, and
+M7 carried 364,844 um of the 1,781,540 um. The second pass stood at 19,504
+violations at 30% when this record was written, and the stage has no
+result in this session; its
+database is from the tree that was balanced without wires (top-cts-i) and
+is superseded in any case.
+
+top-gr-h ran the global route stage without repair on the corrected tree
+(top-cts-j). It ended at 12,039 overflow after ten extra iterations (M6
+5,265, M5 2,996, M3 1,968, M7 1,313, M4 497), with setup -1,112.9 ps and
+hold -53.7 ps on global route parasitics, against -155.1 ps of hold on the
+unbalanced tree.
