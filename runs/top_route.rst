@@ -197,10 +197,9 @@ top-route-a routed top-gr-g's guides on eight threads. Its first pass took
 gathered on M7 over bank 0 (M7: 117 shorts, 394 spacing, 1,038 end-of-line
 keep-out, 293 end-of-line and 24 rechecks). No wire went onto M8 or M9, and
 M7 carried 364,844 um of the 1,781,540 um. The second pass stood at 19,504
-violations at 30% when this record was written, and the stage has no
-result in this session; its
-database is from the tree that was balanced without wires (top-cts-i) and
-is superseded in any case.
+violations at 30% when this record was written, and the stage has no result
+in this session; its database is from the tree that was balanced without
+wires (top-cts-i) and is superseded in any case.
 
 top-gr-h ran the global route stage without repair on the corrected tree
 (top-cts-j). It ended at 12,039 overflow after ten extra iterations (M6
