@@ -129,7 +129,7 @@ the partition views committed in `views/`), the partitions' floorplan and scan
 check and the four-state reset run. In a clean clone with an empty HOME it
 passed (SIGNOFF PARTIAL at every level, the switch's floorplan check OPEN on
 its listed utilization, the top's early run on the partition views) in
-1,153 s on commit 2ebc591.
+1,235 s with exit status 0 on commit 5734e62.
 
 ## Tools
 
