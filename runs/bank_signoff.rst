@@ -154,4 +154,23 @@ with 23 minutes of it paused at the start of its detailed route, and the final
 stage read -27.2 ps setup and -1.7 ps hold with the flow's constraints. The
 four views came out byte for byte equal to those in ``views/``. A sign-off
 run was started on it and stopped after 15 minutes, to give its cores to
-the top's detailed route, so bank-signoff-4 remains the bank's latest run.
+the top's detailed route, so the bank's sign-off of this rebuild came in the next session
+(bank-signoff-5).
+
+Sign-off of the third rebuild (bank-signoff-5)
+----------------------------------------------
+
+``signoff run signoff/mbx_bank.toml -j 4 --record`` on the bank-route-8
+database (same views, byte for byte, as ``views/``) ended SIGNOFF OPEN in
+2,977 s with 26 checks passed and slack and electrical open on their listed
+rows. Its figures are those of bank-signoff-3: setup -27.837 ps at SS in
+``func`` from ``store_valid`` into ``u_input_gate.u_icg/ENA`` (4 of 21,221
+endpoints), hold -1.443 ps at FF from ``store_flit[20]`` (2 endpoints), 54
+slew pins at SS (24 at TT, 8 at FF, worst 401.3 ps against 320 ps), power
+57.909 mW, IR drop and DRC passing. It counts 26 passed checks
+against 27 in bank-signoff-4, as switch-signoff-6 does against
+switch-signoff-5, under sign-off command 1.6d; which check the count no longer
+includes was not traced. The
+run is kept in the build folder for the top's levels check, and its figures
+are in ``runs/signoff.csv``.
+

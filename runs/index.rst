@@ -1092,6 +1092,15 @@ something.
      - \-
      - 26,241
      - 409.0 x 729.5
+   * - bank-signoff-5
+     - full sign-off of bank-route-8 (--record), OPEN
+     - -27.8
+     - -56.4
+     - -1.4
+     - \-
+     - 0
+     - 43,610
+     - 194.7 x 187.1
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

@@ -9,8 +9,8 @@ mbx_bank,die_area_um2,36434.8
 mbx_bank,excepted_endpoints,2
 mbx_bank,exceptions,2
 mbx_bank,hold_slack_ns,-0.001443
-mbx_bank,period_ns,1.18
-mbx_bank,power_mw,57.91
+mbx_bank,period_ns,1.176
+mbx_bank,power_mw,57.9089
 mbx_bank,setup_slack_ns,-0.027837
 mbx_bank,synth_cells,43610
 mbx_bank,timed_endpoints,43624
