@@ -1075,7 +1075,7 @@ something.
      - 12,219
      - 138.8 x 74.5
    * - top-route-h
-     - all router passes on top-gr-u on ten threads: 47 of 50 markers on the free west edge of banks 2 and 3, none over bank 0
+     - all router passes on top-gr-u on ten threads: 40 of 50 markers are M6 shorts on the free west edge of banks 2 and 3, none over bank 0
      - \-
      - \-
      - \-

@@ -810,9 +810,11 @@ partitions' rebuilds and ended with 50 markers, against 111 on top-route-g::
     pass      0       1      2      3    10    20   27
     markers   29,356  3,006  2,277  309  102   52   50
 
-Of the 50, 47 lie on the free west edge of banks 2 and 3 (38 M6 shorts, the
-rest shorts on M2 to M5), 4 are M6 shorts elsewhere and 1 an M3 spacing
-marker in band N. None lies over bank 0, where top-route-g had 27.
+Of the 50, 40 are M6 shorts on the free west edge of banks 2 and 3, each
+counted twice (against the supply net and against the bank), so 20 places on
+13 nets. Nine are shorts of one net (``net10310``) on M2 to M6 against the
+global route stage's blockage on bank 1's west edge, and one is an M3 spacing
+marker in band N (x 392.7 um, y 489.8 um). None lies over bank 0, where top-route-g had 27.
 
 The ECO stage then ran on that route. On its own extraction the flow's
 timing moved as follows:
