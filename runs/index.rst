@@ -1101,6 +1101,33 @@ something.
      - 0
      - 43,610
      - 194.7 x 187.1
+   * - top-eco-a2
+     - ECO stage on top-route-h, second attempt with the DRT-1231 pin's net routed again: all 30 router passes, 16,857 s, 48.8 GB; 32 M6 shorts on the west edge of banks 2 and 3
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36
+     - 26,241
+     - 409.0 x 729.5
+   * - top-final-e
+     - final stage on top-eco-a2, flow timing on extracted parasitics: lanes 15 and 4 injection, 1,476 slew pins (flow report)
+     - -151.8
+     - -5,542
+     - -29.4
+     - \-
+     - 36
+     - 26,241
+     - 409.0 x 729.5
+   * - gr-v
+     - probe: M7 blocked over the west 7 um of banks 2 and 3 at global route on top-cts-p's tree; not adopted
+     - -330.3
+     - -25,496
+     - -46.7
+     - 7,162
+     - \-
+     - 26,241
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

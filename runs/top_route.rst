@@ -801,8 +801,8 @@ The switch was rebuilt from synthesis on the same machine beside it
 threads with 13.6 GB at its peak, and the final views it wrote equal the
 committed ones byte for byte.
 
-Route and ECO stage on top-gr-u (top-route-h, top-eco-a)
---------------------------------------------------------
+Route and ECO stage on top-gr-u (top-route-h, top-eco-a, top-final-e)
+---------------------------------------------------------------------
 
 The routing stage on top-gr-u ran its passes on ten threads beside the
 partitions' rebuilds and ended with 50 markers, against 111 on top-route-g::
@@ -858,9 +858,79 @@ of bank 1 no sizing shortens.
 
 The first detailed route of the ECO stage stopped after 15 minutes with
 DRT-1231 on ``gen_lane[15].u_lane/g_entry[1].store_q[132]/SE``, a pin next
-to the changed cells. The make rule listed the pin and ran the stage again
-(its second attempt). That attempt repeated the repairs (1,970 nets to
-route again) and was in the router's first pass, 21 minutes in and past the
-point where the first attempt stopped, when the session ended, so the ECO
-stage's routing, the final stage and a sign-off of this route are still
-open.
+to the changed cells. The make rule listed the pin and ran the stage again.
+The second attempt (top-eco-a2), with the pin's net routed again among 1,970 nets, ran to
+its end in the next session, started by hand with the same command and the
+listed pin, since the rule empties the list at its start. Its detailed route
+took all 30 passes::
+
+    pass      0       1     2     3    10   11   19   28   29
+    markers   19,974  888   730   147  95   52   39   36   36
+
+The attempt took 16,857 s on ten threads and peaked at 48.8 GB, beyond the
+machine's 47 GB of memory, in its last passes. It left 36 markers against
+the route's 50: 32 M6 shorts, one M6 and one M2 spacing marker on the west
+edge of banks 2 and 3 (13 nets, 10 of them also in top-route-h's markers),
+and 2 M5 shorts of ``net1586`` on bank 1's west-edge blockage. The marker in
+band N and the shorts of ``net10310`` are gone.
+
+The final stage on it (top-final-e) reads, with the flow's constraints on
+extracted parasitics, setup -151.8 ps (TNS -5,542.4 ps) and hold -29.4 ps,
+against -236.4 ps and -66.2 ps on the routed database before the ECO stage.
+The worst setup paths are the injection of lane 15 up the west strip
+(``inj_valid[15]`` into ``inj_ready_q``, -151.8 ps) and the entry registers
+of lane 4 (-135.4 ps), and the worst hold paths are ``cons_ready`` into
+banks 0 and 3 (-29.4 ps at ``u_bank0/cons_ready[1]``). The flow's slew
+report lists 1,476 pins over the 320 ps limit. The worst lie on the same
+zigzag chains: a repeater at the foot of band N (x 107 to 183 um, y 414 to
+419 um) drives one in the west strip (x 10 to 14 um, y 192 to 216 um) over
+about 370 um of wire across bank 2, with no cell between them
+(``wire10869`` to ``wire10868``, 1,446 ps). Next come input buffers
+(``BUFx3``) on the north edge that drive a crossing of bank 0 alone
+(``input1250`` to ``wire13636``, 1,059 ps)::
+
+    wire10868/A    320.00  1446.37  -1126.37 (VIOLATED)
+    wire10871/A    320.00  1156.16   -836.16 (VIOLATED)
+    wire13636/A    320.00  1058.72   -738.72 (VIOLATED)
+
+Markers on the west edge of bank 3
+----------------------------------
+
+The 40 M6 shorts of top-route-h on the west edge of banks 2 and 3 lie at
+x 21.168 um, where the banks' M6 supply straps begin at the edge of their
+obstruction, and at y 172 to 238 um, on 13 nets. Eight of these nets,
+with 26 of the 40 markers, are among the 11 nets that the global route of
+top-gr-u took over bank 3 on a horizontal layer, where the bank's abstract
+leaves no capacity. Its congestion report lists 39 such gcells, at x 21.09
+to 27.93 um and y 189 to 218 um, and no others over banks 2 and 3. Each of
+the 11 nets has a repeater in the west strip (x 13.6 to 16.4 um, y 118 to
+282 um). Eight lead to the next repeater of their chain at the foot of
+band N (x 103 to 190 um, y 414 to 416 um), one to bank 3's
+``store_flit[131]`` and two along the strip::
+
+    net      far end                          strip end                     gcells   markers
+    net10234 wire10233/A (118.854, 414.18)    wire10234/Y (15.66, 194.94)     13       10
+    net10253 wire10252/A (135.0, 414.18)      wire10253/Y (15.66, 164.7)       9        2
+    net10239 wire10238/A (134.19, 413.64)     wire10239/Y (15.66, 204.39)      4        2
+
+Such a net leaves the strip eastwards over the top of bank 3 to an M7 track
+up to 6.8 um inside the bank's edge, and runs north on it over the channel
+and bank 2. The detailed route follows these guides onto the straps, and no
+pass removes the shorts. The chains zigzag because repair placed their
+repeaters in the nearest free rows, in the west strip, while the obstacle
+procedure keeps the channel under their M7 crossing for single crossings.
+Two changes would remove these guides: a blockage on M7 over the west 7 um
+of banks 2 and 3 in the global route stage, so that such a net rises to M7
+inside the strip, or repeaters for these chains in the channel below their
+crossing. Neither has been run.
+
+A blockage on M7 over the west 7 um of banks 2 and 3 (gr-v)
+------------------------------------------------------------
+
+The first of the two changes was tried at global route on the tree of
+top-cts-p, which top-gr-u routed, as a probe outside the flow. It took 2,275 s and 3.7 GB. The
+horizontal overflow over banks 2 and 3 fell from 40 to 15 gcells, but the
+total rose from 5,954 to 7,162 (M5 1,638 to 3,274, M6 988 to 1,228), mostly
+on the vertical layers under the north row, and setup on global route
+parasitics went from -283.3 to -330.3 ps (TNS -21,631 to -25,496 ps), hold
+from -53.2 to -46.7 ps. The blockage is not in the flow.
