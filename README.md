@@ -10,14 +10,14 @@ one switch partition `mbx_switch` routes stores to four bank partitions
 SystemVerilog, and the block is implemented in ASAP7 at 850 MHz with the
 project's own Yosys and OpenROAD scripts driven by make.
 
-![top level after all routing passes, run top-final-c: banks 0 and 1 across the north with the M7 crossings over them, band N with the switch at the inner corner and the lanes round it, banks 2 and 3 in the west arm, the notch to the southeast](runs/taimen_mbx_final.png)
+![top level after the ECO stage, run top-final-e: banks 0 and 1 across the north with the M7 crossings over them, band N with the switch at the inner corner and the lanes round it, banks 2 and 3 in the west arm, the notch to the southeast](runs/taimen_mbx_final.png)
 
 The design is **not signed off**. Both partitions are routed clean with
 their GDS and final views, and have a full sign-off run in both modes that
-ends SIGNOFF OPEN with 27 checks passed each; their misses (switch slack
+ends SIGNOFF OPEN (26 checks passed each in bank-signoff-5 and
+switch-signoff-6); their misses (switch slack
 -5.9 ps, bank slack -27.8 / -1.4 ps and the bank's slew pins) are listed in
-`signoff/pending`. The top level reaches GDS with all router passes run in one session, 26
-router markers left (top-route-e, top-final-c), and its full sign-off run
+`signoff/pending`. The top level reaches GDS. Its latest full sign-off run
 (top-signoff-3, `runs/top_signoff.rst`) ended SIGNOFF FAIL: 20 checks pass;
 record fails because the power check now counts the partitions (272.9 mW
 against the recorded 35.6 mW of the top's own cells); slack (-377.2 ps setup
@@ -27,9 +27,12 @@ at SS, -101.6 ps hold in shift), electrical, ir (1.91% and 2.42% against
 their listed rows. A partial sign-off of a later route reads -189.5 ps setup
 (top-signoff-4p). The current flow, with the channel between banks 2 and 3
 kept for single crossings and the west edges of banks 2 and 3 free, reaches
-5,954 global route overflow and -283.3 ps on global route parasitics
-(top-gr-u); its detailed route (top-route-h) and the ECO stage on it had not
-ended when this was written, and no sign-off has run on it.
+5,954 global route overflow (top-gr-u) and 50 router markers (top-route-h).
+Its ECO stage leaves 36 markers, 34 of them on the west edge of banks 2 and
+3 (top-eco-a2), and the final stage reads -151.8 ps setup and -29.4 ps hold
+with the flow's constraints on extracted parasitics (top-final-e). A full
+sign-off run on this database (top-signoff-5) had not ended when this was
+written.
 
 ## Targets and results
 
@@ -72,12 +75,13 @@ Both partitions were rebuilt on a new machine from the committed scripts
 committed ones byte for byte), are routed clean, and have GDS, final views (one session a corner) and a
 full sign-off run in both modes:
 
-- `mbx_switch` (switch-signoff-4, after the ECO stage `flow/eco.tcl`): the
-  rebuild reproduced the committed views byte for byte. SIGNOFF OPEN, 27
-  checks pass and slack (-5.9 ps on 3 `bank_flit` outputs) is open on its
+- `mbx_switch` (switch-signoff-4 and switch-signoff-6, after the ECO stage
+  `flow/eco.tcl`): the rebuild reproduced the committed views byte for byte.
+  SIGNOFF OPEN, 26 checks pass in switch-signoff-6 and slack (-5.9 ps on 3 `bank_flit` outputs) is open on its
   listed row. See `runs/switch_signoff.rst`.
-- `mbx_bank` (bank-signoff-3, synthesis with the arrays mapped first, no
-  ECO stage yet): SIGNOFF OPEN, 27 checks pass, the RTL check among them,
+- `mbx_bank` (bank-signoff-3 and bank-signoff-5, synthesis with the arrays
+  mapped first, no ECO stage yet): SIGNOFF OPEN, 26 checks pass in
+  bank-signoff-5, the RTL check among them,
   and slack (-27.8 ps setup on 4 endpoints at the input clock gate, -1.4 ps
   hold on 2) and electrical (54 slew pins at SS) are open on their listed
   rows. See `runs/bank_signoff.rst`.
@@ -92,8 +96,11 @@ Open:
   its capacity count (slew-probe-1); counted from its rows' length it filled
   with repeaters that split the chains of bank 3's buses between the channel
   and the west strip (19,704 overflow, top-gr-t), so it now takes only
-  single crossings (top-gr-u: 5,954 overflow, -283.3 ps). Still open: the
-  route of top-gr-u and the ECO stage on it, a full sign-off, the injection
+  single crossings (top-gr-u: 5,954 overflow, -283.3 ps). The ECO stage on
+  its route leaves 36 router markers (top-eco-a2), 34 of them M6 shorts where
+  repeater chains zigzag from the west strip over the top of bank 3 to band N,
+  which also carry the worst slew (1,446 ps). Still open: those markers and
+  chains, a full sign-off of this database, the injection
   of lanes 13 to 15 up the west strip and of lanes 4 and 5 across bank 1,
   the clock balance on routed wires, the clock slew at lane 0's entry gates,
   and the top's supply grid under the partitions' currents.
@@ -133,7 +140,7 @@ the partition views committed in `views/`), the partitions' floorplan and scan
 check and the four-state reset run. In a clean clone with an empty HOME it
 passed (SIGNOFF PARTIAL at every level, the switch's floorplan check OPEN on
 its listed utilization, the top's early run on the partition views) in
-1,518 s, beside the flow's runs, with exit status 0 on commit d097f0a.
+1,288 s, beside the flow's runs, with exit status 0 on commit 49e1f32.
 
 ## Tools
 
