@@ -646,6 +646,57 @@ are balanced on the placement estimate, and the routed wires of the long
 branches to banks 2 and 3 are slower than it. A balance on extracted
 parasitics after routing is the next step.
 
+On the final netlists after the top's ECO stage (flat-s8, clocks-s8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check was run again on the final netlists and SPEF of all three levels
+(top-final-e, bank-route-8, switch-route-5), copied to ``build/checks-s8/in``,
+with ``CHECK_CLOCKS=propagated`` and two sessions at a time beside the top's
+sign-off run. All sixteen sessions and both clock report sessions ended with
+their verdicts in 62 minutes. The flat sessions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Session
+     - Flat setup / hold (ps)
+     - Inside the partitions, setup (ps)
+     - The top's own paths, setup / hold (ps)
+   * - slow, ``func``
+     - -598.2 / -27.5
+     - bank 0 -598.2, bank 3 -75.3, switch -218.6
+     - -131.4 / -19.6
+   * - slow, ``shift``
+     - +617.8 / -113.0
+     - +4,695.8 or more
+     - +617.8 / -113.0
+   * - fast, ``func``
+     - -296.0 / -65.8
+     - bank 0 -296.0, the others +94.1 or more
+     - +24.8 / -22.6
+   * - fast, ``shift``
+     - +702.5 / -69.4
+     - +5,002.1 or more
+     - +702.5 / -39.9
+
+Each level alone: the top -223.3 / -18.3 ps (slow, ``func``), -54.7 / -30.8
+ps (fast, ``func``), +617.8 / -281.4 ps (slow, ``shift``) and +702.5 /
+-184.2 ps (fast, ``shift``), the bank -28.0 / +7.4 ps and the switch -10.3 /
++18.7 ps (slow, ``func``). The worst flat path is still the hop from
+``scan_in[4]`` into a scan flop of bank 0 (-598.2 ps against -805.9 ps in
+flat-s7). The credit of bank 3 into the switch improved from -692.4 to
+-218.6 ps. Hold misses at the banks' ``cons_ready`` inputs (-65.8 ps into
+bank 0 at the fast corner, -27.5 ps into bank 3 at the slow one) are new.
+All four flat sessions fail.
+
+The clock report fails all 10 boundaries at both corners. At the slow corner
+the banks' boundary registers arrive at 750.2 (bank 1), 813.7 (bank 2),
+859.8 (bank 0) and 884.8 ps (bank 3) on average, the switch's at 807.8 ps and
+the top's at 785.1 ps, so bank 3 is 135 ps after bank 1; the worst boundary
+is into bank 3 (120.3 ps). At the fast corner the means are 488.9 to
+612.6 ps, and the boundary into bank 0 is the worst (125.8 ps).
+
 Planted faults
 --------------
 

@@ -50,7 +50,7 @@ uncertainties; before the clock tree the clock is ideal.
 | Switch at 1.176 ns | met after routing | full sign-off after the ECO stage: -5.9 ps setup at SS (3 `bank_flit` outputs), +1.1 ps hold at FF; routing, DRC, LVS, grid, IR and electrical pass; SIGNOFF OPEN with slack listed | switch-signoff-3, switch-signoff-4 |
 | Top level at 1.176 ns | met after routing; -60 ps at placement | -3.5 ps after the tree (top-cts-n); sign-off after all routing passes: -377.2 / -291.1 / -230.8 ps at SS / TT / FF on the injection inputs of lanes 4 and 5, whose crossings of bank 1 partly ran down the west strip on M2 and M3 (top-signoff-3); with the banks' edges and that strip blocked, -189.5 / -92.7 / -33.5 ps in a partial sign-off of the committed flow's route, which has 305 router markers (top-signoff-4p) | top-cts-n, top-signoff-3, top-signoff-4p |
 | Hold, SS and FF | met | switch +1.1 ps at FF; bank -1.4 ps at FF (2 endpoints); top +4.1 ps after the tree on the placement estimate, -54.1 / -89.2 ps at SS / FF in func and -101.6 ps in shift at sign-off | switch-signoff-4, bank-signoff-3, top-cts-n, top-signoff-3 |
-| Clock balance across partition boundaries | within 30 ps | on the final SPEF of all three levels 33 to 124 ps at SS (banks' boundary registers at 741.8 to 885.0 ps) and 22 to 97 ps at FF, 3 of 10 boundaries within 30 ps at FF, a listed miss; the branches are balanced on the placement estimate | clocks-s7 |
+| Clock balance across partition boundaries | within 30 ps | on the final SPEF of all three levels 41.5 to 120.3 ps at SS (banks' boundary registers at 750.2 to 884.8 ps on average) and 30.8 to 129.5 ps at FF, no boundary within 30 ps, a listed miss; the branches are balanced on the placement estimate | clocks-s8 |
 | Port budgets (470/590/470/530 ps, APB 4.0 ns) | met at sign-off | input setup -377.2 ps (lanes 4, 5), output setup -76.0 ps (7 of 2,395 outputs); port skew 87.6 ps at SS against 58.8 ps | top-signoff-3 |
 | SLVT share | at most 28% of cells | bank 0.0%, switch 1.2%, top 1.5% of the placed cells | targets-s4 |
 | Utilization | bank 52%, switch 50% | bank 55.5% at sign-off; switch 28.4% placed (32.4% at sign-off), a listed miss (its crossbar's wires overflowed global routing at 50%) | bank-signoff-3, switch-place-7 |
@@ -105,10 +105,11 @@ Open:
   the clock balance on routed wires, the clock slew at lane 0's entry gates,
   and the top's supply grid under the partitions' currents.
 - Flat timing and the clock report on the final netlists and SPEF of all
-  three levels (flat-s7, clocks-s7 in `doc/checks.rst`): all four flat
-  sessions fail, on scan hops into the banks' first scan flops (-805.9 ps)
-  and bank 3's credit into the switch (-692.4 ps), and the clock report fails
-  10 boundaries at SS and 7 at FF.
+  three levels (flat-s8, clocks-s8 in `doc/checks.rst`): all four flat
+  sessions fail, on scan hops into bank 0's scan flops (-598.2 ps), bank 3's
+  credit into the switch (-218.6 ps) and hold at the banks' `cons_ready`
+  inputs (-65.8 ps), and the clock report fails all 10 boundaries at both
+  corners (up to 125.8 ps).
 - The bank's slack at its input clock gate (-27.2 ps), which sizing does not
   move and whose ECO reroute stops with DRT-1231 (bank-eco-2), its slew pins,
   the switch's residual -5.9 ps, and the switch's utilization (28.4% against
