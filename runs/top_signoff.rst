@@ -419,3 +419,71 @@ does not reproduce the sign-off's VDD worst point in the west strip
 ``signoff/taimen_mbx.sources.toml`` predate the VSS bump move of the final
 stage, and with the moved VSS bumps the committed grid reads 2.31% on VSS
 (ir-study-8); the file is written again with the next final stage.
+
+Sign-off of the ECO stage's route (top-signoff-5)
+-------------------------------------------------
+
+``signoff run signoff/taimen_mbx.toml -j 10 --record`` ran on top-final-e,
+the final stage after the ECO stage's second attempt (top-eco-a2), with the
+supply points written again by that final stage (``make publish-sources``)
+and the partitions' runs bank-signoff-5 and switch-signoff-6 in the build
+folder. Against top-signoff-3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - top-signoff-3
+     - top-signoff-5
+   * - func setup, SS / TT / FF (ps)
+     - -377.2 / -291.1 / -230.8
+     - -150.2 / -56.8 / -3.0
+   * - setup endpoints over at SS
+     - 430
+     - 119
+   * - output setup at SS (ps)
+     - -76.0
+     - -19.3
+   * - func hold, SS / FF (ps)
+     - -54.1 / -89.2
+     - -15.7 / -27.8
+   * - shift hold at SS (ps)
+     - -101.6
+     - -92.9
+   * - slew pins over at SS
+     - 1,790
+     - 1,445
+   * - port skew at SS (ps)
+     - 87.6
+     - 97.5
+   * - IR drop, VDD / VSS
+     - 1.91% / 2.42%
+     - 2.00% / 2.42%
+   * - routing markers (router's count)
+     - 26
+     - 36
+   * - lvs short groups
+     - 1
+     - 1
+
+Lines of the report::
+
+    fail setup/func/SS: -0.15021 ns (at least 0), inj_valid[15] to gen_lane[15].u_lane/inj_ready_q$_SDFF_PN0_/D; 119 of 10220 endpoints miss
+    fail hold/func/FF: -0.027763 ns (at least 0), cons_ready[1] to u_bank0/cons_ready[1]; 4 of 17222 endpoints miss
+    fail hold/shift/SS: -0.092893 ns (at least 0), apb_pwdata[0] to u_apb/enable_q[0]$_SDFFE_PN1P_/D; 70 of 17261 endpoints miss
+    fail slew/func/SS: 1445 pins over; worst wire10868/A 1.446 ns (at most 0.32)
+    fail shorts: 1 shorts: VDD to VSS to gen_lane[14].u_lane/net8274 to net10147
+    fail drop/VDD: 1.9951 % (at most 1), 14 mV at wire10625 (16.038, 214.65)
+
+The ECO stage's repairs carried through to sign-off: setup at SS is within
+2 ps of the flow's -151.8 ps, and the injection of lane 4 across bank 1
+(-135.4 ps in the flow) now misses only at TT and FF by less than it does at
+SS. Placement, design, structure, crossings, grid, coverage, bench,
+gatesim, macros, power, mutants, parasitics, corners, exceptions,
+constrained and sdc pass. The equivalence and RTL checks fail again only on
+the six scan_in pins of banks 1 to 3 (their 'tool:' rows). The shorts, the
+lvs short group and the slew misses all lie on the west-strip chains
+described in ``runs/top_route.rst`` (markers on the west edge of bank 3).
+The port skew grew from 87.6 to 97.5 ps, lane 11's entry registers being
+clocked 97.5 ps after the mean.
