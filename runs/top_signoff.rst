@@ -477,9 +477,8 @@ Lines of the report::
     fail drop/VDD: 1.9951 % (at most 1), 14 mV at wire10625 (16.038, 214.65)
 
 The ECO stage's repairs carried through to sign-off: setup at SS is within
-2 ps of the flow's -151.8 ps, and the injection of lane 4 across bank 1
-(-135.4 ps in the flow) now misses only at TT and FF by less than it does at
-SS. Placement, design, structure, crossings, grid, coverage, bench,
+2 ps of the flow's -151.8 ps. At TT and FF the worst path is the
+injection of lane 4 across bank 1 (``inj_data[551]``). Placement, design, structure, crossings, grid, coverage, bench,
 gatesim, macros, power, mutants, parasitics, corners, exceptions,
 constrained and sdc pass. The equivalence and RTL checks fail again only on
 the six scan_in pins of banks 1 to 3 (their 'tool:' rows). The shorts, the
@@ -487,3 +486,6 @@ lvs short group and the slew misses all lie on the west-strip chains
 described in ``runs/top_route.rst`` (markers on the west edge of bank 3).
 The port skew grew from 87.6 to 97.5 ps, lane 11's entry registers being
 clocked 97.5 ps after the mean.
+The drc check, with 599 windows, had not ended when these lines were
+written, so the run's verdict, its drc figure and its levels and record
+checks are still to come.
