@@ -48,16 +48,16 @@ uncertainties; before the clock tree the clock is ideal.
 | Credit back after consume | at most 6 cycles | 4 | function-3, every run |
 | Bank at 1.176 ns | met after routing | full sign-off without the ECO stage: -27.8 ps setup at SS (4 endpoints at the input clock gate's enable), -1.4 ps hold at FF (2 endpoints); routing 0 violations, DRC, LVS, grid, IR, power, equivalence and the RTL check pass; 54 slew misses; SIGNOFF OPEN with slack and electrical listed | bank-signoff-3 |
 | Switch at 1.176 ns | met after routing | full sign-off after the ECO stage: -5.9 ps setup at SS (3 `bank_flit` outputs), +1.1 ps hold at FF; routing, DRC, LVS, grid, IR and electrical pass; SIGNOFF OPEN with slack listed | switch-signoff-3, switch-signoff-4 |
-| Top level at 1.176 ns | met after routing; -60 ps at placement | -3.5 ps after the tree (top-cts-n); sign-off after all routing passes: -377.2 / -291.1 / -230.8 ps at SS / TT / FF on the injection inputs of lanes 4 and 5, whose crossings of bank 1 partly ran down the west strip on M2 and M3 (top-signoff-3); with the banks' edges and that strip blocked, -189.5 / -92.7 / -33.5 ps in a partial sign-off of the committed flow's route, which has 305 router markers (top-signoff-4p) | top-cts-n, top-signoff-3, top-signoff-4p |
-| Hold, SS and FF | met | switch +1.1 ps at FF; bank -1.4 ps at FF (2 endpoints); top +4.1 ps after the tree on the placement estimate, -54.1 / -89.2 ps at SS / FF in func and -101.6 ps in shift at sign-off | switch-signoff-4, bank-signoff-3, top-cts-n, top-signoff-3 |
+| Top level at 1.176 ns | met after routing; -60 ps at placement | -3.5 ps after the tree (top-cts-n); full sign-off after the ECO stage: -150.2 / -56.8 / -3.0 ps at SS / TT / FF, on the injection of lane 15 up the west strip and of lane 4 across bank 1 (119 of 10,220 endpoints at SS); -377.2 ps before the channel and ECO work (top-signoff-3) | top-cts-n, top-signoff-5 |
+| Hold, SS and FF | met | switch +1.1 ps at FF; bank -1.4 ps at FF (2 endpoints); top -15.7 / -27.8 ps at SS / FF in func at the banks' `cons_ready` inputs and -92.9 ps in shift at SS from `apb_pwdata[0]` | switch-signoff-4, bank-signoff-5, top-signoff-5 |
 | Clock balance across partition boundaries | within 30 ps | on the final SPEF of all three levels 41.5 to 120.3 ps at SS (banks' boundary registers at 750.2 to 884.8 ps on average) and 30.8 to 129.5 ps at FF, no boundary within 30 ps, a listed miss; the branches are balanced on the placement estimate | clocks-s8 |
-| Port budgets (470/590/470/530 ps, APB 4.0 ns) | met at sign-off | input setup -377.2 ps (lanes 4, 5), output setup -76.0 ps (7 of 2,395 outputs); port skew 87.6 ps at SS against 58.8 ps | top-signoff-3 |
+| Port budgets (470/590/470/530 ps, APB 4.0 ns) | met at sign-off | input setup -150.2 ps (lanes 15 and 4), output setup -19.3 ps (2 of 2,395 outputs); port skew 97.5 ps at SS against 58.8 ps | top-signoff-5 |
 | SLVT share | at most 28% of cells | bank 0.0%, switch 1.2%, top 1.5% of the placed cells | targets-s4 |
 | Utilization | bank 52%, switch 50% | bank 55.5% at sign-off; switch 28.4% placed (32.4% at sign-off), a listed miss (its crossbar's wires overflowed global routing at 50%) | bank-signoff-3, switch-place-7 |
 | Outline | L with a southeast notch of about a quarter | 409.0 x 729.5 um box, notch 195.3 x 411.5 um (26.9%) | top-place-k |
 | Cells, bank / switch / top own | estimates 19,000 / 22,000 / 11,000 | 43,618 / 12,219 / 26,241 (size checks 57,000 / 66,000 / 33,000) | bank-place-6, switch-place-7, top-place-k |
 | Scan | full scan, chains balanced within 10% | the top's 8 chains 6,659 / 6,204 / 6,204 / 6,204 / 6,659 / 6,204 / 6,204 / 6,201 flops (7.3% apart), each bank 2 chains, the switch 2; every chain of every level shifts in simulation on this session's placed netlists | check-floorplan (top-place-k), check-scan (scan-s4) |
-| Static IR drop | 3% per rail (top 1.0%, partitions 2.0%) | switch 0.27% (1.92 mV), bank 0.43% (3.04 mV); top 1.91% on VDD (west strip) and 2.42% on VSS (inside bank 1's area), a listed miss: the top's grid now carries the partitions' 237 mW besides its own 35.6 mW; a grid study reaches 0.92% / 0.90% only with M7 straps every 5.4 um, at a quarter of the M7 tracks (ir-study-7), not taken into the flow | switch-signoff-4, bank-signoff-3, top-signoff-3, ir-study-1 to ir-study-9 |
+| Static IR drop | 3% per rail (top 1.0%, partitions 2.0%) | switch 0.27% (1.92 mV), bank 0.43% (3.04 mV); top 2.00% on VDD (west strip) and 2.42% on VSS (inside bank 1's area), a listed miss: the top's grid now carries the partitions' 237 mW besides its own 35.6 mW; a grid study reaches 0.92% / 0.90% only with M7 straps every 5.4 um, at a quarter of the M7 tracks (ir-study-7), not taken into the flow | switch-signoff-4, bank-signoff-3, top-signoff-5, ir-study-1 to ir-study-9 |
 | Coverage, mutants | 90% lines and branches; mutant bars | 100% lines at every level, branches 100% / 100% / 99.4%; mutant bars passed; the top's survivors 16 and 98 killed by new runs, 8 and 12 argued equivalent but not proved | function-3, function-4, top-signoff-3 |
 
 ## Status
