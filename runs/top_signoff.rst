@@ -486,6 +486,12 @@ lvs short group and the slew misses all lie on the west-strip chains
 described in ``runs/top_route.rst`` (markers on the west edge of bank 3).
 The port skew grew from 87.6 to 97.5 ps, lane 11's entry registers being
 clocked 97.5 ps after the mean.
-The drc check, with 599 windows, had not ended when these lines were
-written, so the run's verdict, its drc figure and its levels and record
-checks are still to come.
+The run, started with ``--record``, went on to its end and rewrote
+``runs/signoff.csv`` with the top's figures (setup -0.150214 ns, hold
+-0.092893 ns, power 273.004 mW with the partitions, cell area 8,450.19 um2,
+wire length 1.87066e6 um). Its report and log lay in the build folder of a
+machine that was replaced before they were read, so its verdict, the drc
+check's figure (all 599 windows had been checked) and the outcome of the
+levels and record checks are not known; the record file is the only part
+of it that was kept, and it is committed as written. The drc and levels
+rows in ``signoff/pending`` still name earlier runs.
