@@ -1128,6 +1128,60 @@ something.
      - \-
      - 26,241
      - 409.0 x 729.5
+   * - top-signoff-5
+     - full sign-off on top-final-e (--record): 119 setup endpoints at SS on lanes 15 and 4, 1 lvs short group; record written, report lost with the machine, verdict and drc figure not read
+     - -150.2
+     - \-
+     - -92.9
+     - \-
+     - \-
+     - 26,236
+     - 409.0 x 729.5
+   * - top-place-q
+     - placement with every cell of a chain within the width of banks 2 and 3 moved straight up or down (channel, band N, south strip)
+     - -450.7
+     - -142,275
+     - -24.2
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 729.5
+   * - top-cts-q
+     - tree stage on top-place-q, with a fifth session repairing hold in shift mode (189 cells, +10.0 ps in shift), scan_en left free; func figures before that session
+     - -4.6
+     - -92
+     - +2.3
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 729.5
+   * - top-gr-w
+     - global route of top-cts-q: no overflow over banks 2 and 3 or in the west strip, 4,588 of 4,924 congested gcells over bank 0 (vertical)
+     - -190.6
+     - -27,495
+     - -29.5
+     - 5,806
+     - \-
+     - 26,241
+     - 409.0 x 729.5
+   * - top-cts-r
+     - tree stage on top-place-q, the shift session with scan_en held at 1: no shift hold path under 10 ps, nothing added
+     - -4.6
+     - -92
+     - +2.3
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 729.5
+   * - top-gr-x
+     - global route of top-cts-r: no horizontal overflow over banks 2 and 3 or in the west strip; 5,243 of 6,234 congested gcells over bank 0, one column of 4 nets over bank 2
+     - -206.2
+     - -20,209
+     - -58.1
+     - 7,154
+     - \-
+     - 26,241
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

@@ -934,3 +934,74 @@ total rose from 5,954 to 7,162 (M5 1,638 to 3,274, M6 988 to 1,228), mostly
 on the vertical layers under the north row, and setup on global route
 parasitics went from -283.3 to -330.3 ps (TNS -21,631 to -25,496 ps), hold
 from -53.2 to -46.7 ps. The blockage is not in the flow.
+
+Vertical chains over banks 2 and 3 (top-place-q to top-gr-x)
+------------------------------------------------------------
+
+The procedure that moves cells out of the partitions counted a cell as a
+crossing of the channel only when its nets ended beyond both banks. The
+pins of bank 3's buses stand 0.1 um inside the bank's south edge, so the
+last repeater of every bus from the switch to bank 3 failed that test, as
+did any repeater whose neighbour in the chain also stood over the banks.
+These cells went to the nearest free edge, which for most of them was the
+west strip, and their nets then crossed the top of bank 3 to reach M7, as
+described above under the markers on the west edge of bank 3.
+
+The procedure now moves every cell over banks 2 and 3 whose nets stay
+within the banks' width (5 um more on the east, for the switch's west pins)
+straight up or down, to the nearest of the channel, band N and the south
+strip. A cell with a net that ends in the west strip, such as a repeater of
+an injection wire of cores 12 to 15, keeps the old rule. The stages were
+run from placement with the partitions rebuilt beside them.
+
+The tree stage has a fifth session that repairs hold with the shift
+constraints, for the APB inputs that sign-off found 92.9 ps short in shift
+(top-signoff-5). With scan_en left free it added 189 delay cells, most of
+them on scan_en near the APB block (top-cts-q), where sign-off does not time
+the SE pins, and they lengthened the flow's own path from scan_en into the
+pclk registers to -171.3 ps. With scan_en held at 1, as in sign-off
+(top-cts-r), the session found every shift hold path at least 10 ps long on
+the placement estimate and changed nothing, so the APB input hold seen at
+sign-off on routed clocks is not visible at this stage. The session stays
+as a report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 15 15
+
+   * - Global route
+     - Overflow
+     - Over banks 2 and 3, horizontal
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+   * - top-gr-u (before)
+     - 5,954
+     - 39
+     - -283.3
+     - -21,631
+     - -53.2
+   * - top-gr-w (top-cts-q)
+     - 5,806
+     - 0
+     - -190.6
+     - -27,495
+     - -29.5
+   * - top-gr-x (top-cts-r)
+     - 7,154
+     - 0
+     - -206.2
+     - -20,209
+     - -58.1
+
+No gcell over banks 2 and 3 or in the west strip overflows horizontally in
+either route. In top-gr-x, 5,243 of the 6,234 congested gcells lie over bank
+0 and 656 over bank 1, all vertical, in the single columns that top-route-h
+routed without a marker there, and 327 form one column over bank 2 at
+x 198.93 um, where four nets from channel repeaters to band N run on M3 and
+M5. The worst setup paths are still the injection of lanes 4 and 15 (lane
+4's entry registers -206.2 ps, lane 15's ``inj_ready_q`` -168.4 ps), and
+the worst hold paths the switch's ``in_flit`` inputs at FF (-58.1 ps),
+which the ECO stage mends by taking delay buffers out of the switch's
+branch (top-eco-a). The routing stage was started on top-gr-x
+(top-route-i).

@@ -65,4 +65,4 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $build/5_cts.odb
+write_db $build/5_cts_repair.odb

@@ -43,20 +43,15 @@ proc in_channel {x y} {
   return [expr {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top}]
 }
 
-# Whether the nets of a cell reach both the north side of bank 2 and the south side of bank 3,
-# within 5 um of the banks' width. Nets with an end further west, such as the injection ports of
-# cores 12 to 15, run north in the west strip instead. A net with an end beside or over either
-# bank is part of a repeater chain whose other cells go to the banks' edges: with that chain's
-# crossing cell in the channel, the chains of bank 3's buses ran from the west strip into the
-# channel and back, 140 um across the banks where no horizontal layer is free (14,290 overflow
-# on M6, top-gr-t).
-proc crosses_channel {inst} {
+# Whether the nets of a cell stay within the width of banks 2 and 3, as on the buses between
+# the switch and bank 3. Such a cell goes straight up or down, into the channel, band N or the
+# south strip, so that its chain keeps to M7 over the banks. Moved to the nearest edge, the
+# chains' middle cells went to the west strip, and their nets crossed the top of bank 3, where
+# no horizontal layer is free, to reach M7 inside its edge (the M6 shorts of top-route-h). A
+# net with an end in the west strip, such as an injection wire of cores 12 to 15, stays with
+# the strip, and the east side allows 5 um for the switch's west pins.
+proc vertical_chain {inst} {
   lassign $::channel left bottom right top
-  set south_edge [[[$::block findInst u_bank3] getBBox] yMin]
-  set north_edge [[[$::block findInst u_bank2] getBBox] yMax]
-  set margin 5000
-  set south 0
-  set north 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -72,21 +67,13 @@ proc crosses_channel {inst} {
       lappend points [lrange [$bterm getFirstPinLocation] 1 2]
     }
     foreach point $points {
-      lassign $point x y
-      if {$x < $left - $margin || $x > $right + $margin} {
+      set x [lindex $point 0]
+      if {$x < $left || $x > $right + 5000} {
         return 0
-      }
-      if {($y > $south_edge && $y < $bottom) || ($y > $top && $y < $north_edge)} {
-        return 0
-      }
-      if {$y < $bottom} {
-        set south 1
-      } elseif {$y > $top} {
-        set north 1
       }
     }
   }
-  return [expr {$south && $north}]
+  return 1
 }
 
 proc inside {x y} {
@@ -159,22 +146,29 @@ proc move_out_of_obstacles {{avoid_north 0}} {
     }
     lassign $box left bottom right top
     lassign $::channel channel_left channel_bottom channel_right channel_top
-    set crosses [expr {$x > $channel_left && $x < $channel_right && $bottom < $channel_bottom
-      && $top > $channel_top && [crosses_channel $inst]}]
-    if {$crosses && [in_channel $x $y]} {
+    set vertical [expr {$x > $channel_left && $x < $channel_right && $bottom < $channel_bottom
+      && $top > $channel_top && [vertical_chain $inst]}]
+    if {$vertical && [in_channel $x $y]} {
       continue
     }
-    # A crossing repeater goes into its own 5 um of the channel or, when that is full, into the
-    # nearest with room up to 10 um away, at its middle.
-    set width [[$inst getMaster] getWidth]
-    if {$crosses} {
-      set home [channel_bin $x]
+
+    # A vertical cell takes the nearest of the channel, band N and the south strip. In the
+    # channel it goes into its own 5 um or, when that is full, into the nearest with room up to
+    # 10 um away, at its middle.
+    if {$vertical} {
+      set width [[$inst getMaster] getWidth]
+      set channel_y [expr {($channel_bottom + $channel_top) / 2}]
+      set north_y [expr {$top + $step}]
+      set south_y [expr {$bottom - $step}]
       set target ""
-      for {set offset 0} {$offset <= 2 && $target eq ""} {incr offset} {
-        foreach bin [lsort -unique [list [expr {$home - $offset}] [expr {$home + $offset}]]] {
-          if {$target eq "" && $bin >= 0 && $bin < [llength $capacities]
-              && ([dict exists $used $bin] ? [dict get $used $bin] : 0) + $width <= [lindex $capacities $bin]} {
-            set target $bin
+      if {abs($y - $channel_y) < min($north_y - $y, $y - $south_y)} {
+        set home [channel_bin $x]
+        for {set offset 0} {$offset <= 2 && $target eq ""} {incr offset} {
+          foreach bin [lsort -unique [list [expr {$home - $offset}] [expr {$home + $offset}]]] {
+            if {$target eq "" && $bin >= 0 && $bin < [llength $capacities]
+                && ([dict exists $used $bin] ? [dict get $used $bin] : 0) + $width <= [lindex $capacities $bin]} {
+              set target $bin
+            }
           }
         }
       }
@@ -183,8 +177,15 @@ proc move_out_of_obstacles {{avoid_north 0}} {
         if {$target != $home} {
           set new_x [expr {min($channel_right - $width, $channel_left + $target * 5000 + 2500)}]
         }
-        $inst setLocation $new_x [expr {($channel_bottom + $channel_top) / 2}]
+        $inst setLocation $new_x $channel_y
         dict incr used $target $width
+        incr moved
+        continue
+      }
+      set core [$::block getCoreArea]
+      set new_y [expr {$north_y - $y < $y - $south_y ? $north_y : $south_y}]
+      if {$new_y >= [$core yMin] && $new_y <= [$core yMax] && [inside $x $new_y] eq ""} {
+        $inst setLocation $x $new_y
         incr moved
         continue
       }

@@ -14,7 +14,7 @@ top_place_inputs := build/taimen_mbx/3_pdn.odb $(views_taimen_mbx) $(settings_ta
   flow/taimen_mbx/obstacles.tcl flow/taimen_mbx/scan.tcl flow/scan.tcl flow/spares.tcl $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/4_place.odb)
 top_cts_inputs := build/taimen_mbx/4_place.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/clock.tcl \
   flow/taimen_mbx/cts.tcl flow/taimen_mbx/cts_align.tcl flow/taimen_mbx/cts_balance.tcl flow/taimen_mbx/cts_repair.tcl \
-  flow/taimen_mbx/obstacles.tcl
+  flow/taimen_mbx/cts_shift.tcl flow/taimen_mbx/obstacles.tcl
 top_global_route_inputs := build/taimen_mbx/5_cts.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/global_route.tcl \
   flow/taimen_mbx/obstacles.tcl
 top_route_inputs := build/taimen_mbx/6_global_route.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/route.tcl
@@ -75,8 +75,8 @@ build/taimen_mbx/4_place.odb: build/taimen_mbx/4_place.inputs
 build/taimen_mbx/5_cts.inputs: $(top_cts_inputs) FORCE
 	@$(call record,$@,$(top_cts_inputs))
 
-# The tree, the entry gates' alignment, its balance and the repair run in four sessions, since OpenSTA times clock buffers
-# that a session adds with stale delays.
+# The tree, the entry gates' alignment, its balance, the repair and the shift mode's hold repair run in five sessions,
+# since OpenSTA times clock buffers that a session adds with stale delays.
 build/taimen_mbx/5_cts.odb: build/taimen_mbx/5_cts.inputs
 	$(env_taimen_mbx) $(call run,taimen_mbx,cts) openroad -no_init -exit flow/taimen_mbx/cts.tcl \
 	  > build/taimen_mbx/5_cts.log 2>&1 || { tail -20 build/taimen_mbx/5_cts.log; exit 1; }
@@ -90,6 +90,9 @@ build/taimen_mbx/5_cts.odb: build/taimen_mbx/5_cts.inputs
 	$(env_taimen_mbx) $(call run,taimen_mbx,cts repair) openroad -no_init -exit flow/taimen_mbx/cts_repair.tcl \
 	  > build/taimen_mbx/5_cts_repair.log 2>&1 || { tail -20 build/taimen_mbx/5_cts_repair.log; exit 1; }
 	@$(call unmatched,build/taimen_mbx/5_cts_repair.log)
+	$(env_taimen_mbx) MODE=shift $(call run,taimen_mbx,cts shift) openroad -no_init -exit flow/taimen_mbx/cts_shift.tcl \
+	  > build/taimen_mbx/5_cts_shift.log 2>&1 || { tail -20 build/taimen_mbx/5_cts_shift.log; exit 1; }
+	@$(call unmatched,build/taimen_mbx/5_cts_shift.log)
 
 build/taimen_mbx/6_global_route.inputs: $(top_global_route_inputs) FORCE
 	@$(call record,$@,$(top_global_route_inputs))

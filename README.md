@@ -17,22 +17,20 @@ their GDS and final views, and have a full sign-off run in both modes that
 ends SIGNOFF OPEN (26 checks passed each in bank-signoff-5 and
 switch-signoff-6); their misses (switch slack
 -5.9 ps, bank slack -27.8 / -1.4 ps and the bank's slew pins) are listed in
-`signoff/pending`. The top level reaches GDS. Its latest full sign-off run
-(top-signoff-3, `runs/top_signoff.rst`) ended SIGNOFF FAIL: 20 checks pass;
-record fails because the power check now counts the partitions (272.9 mW
-against the recorded 35.6 mW of the top's own cells); slack (-377.2 ps setup
-at SS, -101.6 ps hold in shift), electrical, ir (1.91% and 2.42% against
-1.0%), routing, drc (10 markers), lvs (1 short group), clocks (port skew
-87.6 ps), levels, and equiv and rtl on six partition scan pins are open on
-their listed rows. A partial sign-off of a later route reads -189.5 ps setup
-(top-signoff-4p). The current flow, with the channel between banks 2 and 3
-kept for single crossings and the west edges of banks 2 and 3 free, reaches
-5,954 global route overflow (top-gr-u) and 50 router markers (top-route-h).
-Its ECO stage leaves 36 markers, 34 of them on the west edge of banks 2 and
-3 (top-eco-a2), and the final stage reads -151.8 ps setup and -29.4 ps hold
-with the flow's constraints on extracted parasitics (top-final-e). A full
-sign-off run on this database (top-signoff-5) had not ended when this was
-written.
+`signoff/pending`. The top level reaches GDS. Its route still has 36 router markers after the
+ECO stage (top-eco-a2), 34 of them M6 shorts on the west edge of banks 2 and
+3, and its latest full sign-off run (top-signoff-5, `runs/top_signoff.rst`)
+reads setup -150.2 ps at SS on the injection of lanes 15 and 4, hold
+-15.7 / -27.8 ps at SS / FF in func and -92.9 ps in shift, 1,445 slew pins,
+port skew 97.5 ps, IR drop 2.00% / 2.42% against 1.0%, one lvs short group,
+and equivalence and RTL open only on six partition scan pins (their 'tool:'
+rows). That run wrote its record (`runs/signoff.csv`), but its report was
+lost with the machine before its verdict and drc figure were read. The
+markers come from repeater chains of bank 3's buses that the flow moved into
+the west strip, so that their nets crossed the top of bank 3 to reach M7.
+The procedure that moves repeaters out of the partitions now sends every
+cell of such a chain straight up or down, into the channel, band N or the
+south strip (`runs/top_route.rst`, section on vertical chains).
 
 ## Targets and results
 
