@@ -1182,6 +1182,24 @@ something.
      - \-
      - 26,241
      - 409.0 x 729.5
+   * - lane-probe-1
+     - probe: top-place-q's flow with lanes 4 to 7 moved west halfway to their port columns; placement and tree stage shown, global route stopped in its sixth extra iteration after 75 min; not adopted
+     - -24.3
+     - -243
+     - -24.3
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 729.5
+   * - top-route-i
+     - all router passes on top-gr-x on ten threads, 9,187 s, 39.1 GB: one M3 spacing marker in band N, none on the west edge of banks 2 and 3
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1
+     - 26,241
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off
