@@ -1200,6 +1200,15 @@ something.
      - 1
      - 26,241
      - 409.0 x 729.5
+   * - top-eco-b
+     - ECO stage on top-route-i, repairs on its extraction before routing: 39 hold cells, 388 resized, 1,745 nets to route again; detailed route running (15,894 markers after its first pass)
+     - -82.9
+     - -2,867
+     - -0.4
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

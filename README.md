@@ -30,7 +30,11 @@ markers come from repeater chains of bank 3's buses that the flow moved into
 the west strip, so that their nets crossed the top of bank 3 to reach M7.
 The procedure that moves repeaters out of the partitions now sends every
 cell of such a chain straight up or down, into the channel, band N or the
-south strip (`runs/top_route.rst`, section on vertical chains).
+south strip (`runs/top_route.rst`, section on vertical chains). On the
+rebuilt top, global routing leaves no horizontal overflow over banks 2 and 3
+(top-gr-x, setup -206.2 ps on global route parasitics against -283.3 ps),
+and the routing stage ends with one M3 spacing marker in band N, against 50
+(top-route-i).
 
 ## Targets and results
 
@@ -95,10 +99,11 @@ Open:
   with repeaters that split the chains of bank 3's buses between the channel
   and the west strip (19,704 overflow, top-gr-t), so it now takes only
   single crossings (top-gr-u: 5,954 overflow, -283.3 ps). The ECO stage on
-  its route leaves 36 router markers (top-eco-a2), 34 of them M6 shorts where
-  repeater chains zigzag from the west strip over the top of bank 3 to band N,
-  which also carry the worst slew (1,446 ps). Still open: those markers and
-  chains, a full sign-off of this database, the injection
+  its route left 36 router markers (top-eco-a2), 34 of them M6 shorts where
+  repeater chains zigzagged from the west strip over the top of bank 3 to band N,
+  which also carried the worst slew (1,446 ps). With those chains kept vertical
+  the route has one marker (top-route-i). Still open: the ECO stage, final
+  stage and a full sign-off on that route, the injection
   of lanes 13 to 15 up the west strip and of lanes 4 and 5 across bank 1,
   the clock balance on routed wires, the clock slew at lane 0's entry gates,
   and the top's supply grid under the partitions' currents.
