@@ -1201,7 +1201,7 @@ something.
      - 26,241
      - 409.0 x 729.5
    * - top-eco-b
-     - ECO stage on top-route-i, repairs on its extraction before routing: 39 hold cells, 388 resized, 1,745 nets to route again; detailed route running (15,894 markers after its first pass)
+     - ECO stage on top-route-i, repairs on its extraction before routing: 39 hold cells, 388 resized, 1,745 nets to route again; its detailed route stopped in its third pass with DRT-1231 on u_bank1/cons_slot[27] (15,894 and 784 markers after the first two), 4,890 s; second attempt (top-eco-b2) running at the end of the session
      - -82.9
      - -2,867
      - -0.4

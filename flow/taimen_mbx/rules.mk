@@ -154,3 +154,9 @@ build/taimen_mbx/7_final.odb build/taimen_mbx/7_final.def build/taimen_mbx/7_fin
 
 clean-taimen_mbx:
 	rm -rf build/taimen_mbx
+
+# picture of the routed database, before the ECO and final stages
+.PHONY: taimen_mbx-route-picture
+taimen_mbx-route-picture: build/taimen_mbx/6_route.odb
+	DB=build/taimen_mbx/6_route.odb OUT=runs/taimen_mbx_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/taimen_mbx/picture.tcl > build/taimen_mbx/route_picture.log 2>&1
