@@ -1201,12 +1201,30 @@ something.
      - 26,241
      - 409.0 x 729.5
    * - top-eco-b
-     - ECO stage on top-route-i, repairs on its extraction before routing: 39 hold cells, 388 resized, 1,745 nets to route again; its detailed route stopped in its third pass with DRT-1231 on u_bank1/cons_slot[27] (15,894 and 784 markers after the first two), 4,890 s; second attempt (top-eco-b2) running at the end of the session
+     - ECO stage on top-route-i, repairs on its extraction before routing: 39 hold cells, 388 resized, 1,745 nets to route again; its detailed route stopped in its third pass with DRT-1231 on u_bank1/cons_slot[27] (15,894 and 784 markers after the first two), 4,890 s; second attempt top-eco-b2 routed clean
      - -82.9
      - -2,867
      - -0.4
      - \-
      - \-
+     - 26,241
+     - 409.0 x 729.5
+   * - top-eco-b2
+     - ECO stage on top-route-i, second attempt with the DRT-1231 pin's net routed again: 10 router passes to zero markers, 5,310 s, 45.2 GB
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 26,241
+     - 409.0 x 729.5
+   * - top-final-f
+     - final stage on top-eco-b2, flow timing on extracted parasitics: lanes 4 and 15 injection, 1,279 slew pins (flow report)
+     - -85.6
+     - -3,399
+     - -0.3
+     - \-
+     - 0
      - 26,241
      - 409.0 x 729.5
 

@@ -10,7 +10,7 @@ one switch partition `mbx_switch` routes stores to four bank partitions
 SystemVerilog, and the block is implemented in ASAP7 at 850 MHz with the
 project's own Yosys and OpenROAD scripts driven by make.
 
-![top level after the ECO stage, run top-final-e: banks 0 and 1 across the north with the M7 crossings over them, band N with the switch at the inner corner and the lanes round it, banks 2 and 3 in the west arm, the notch to the southeast](runs/taimen_mbx_final.png)
+![top level after the ECO stage, run top-final-f: banks 0 and 1 across the north with the M7 crossings over them, band N with the switch at the inner corner and the lanes round it, banks 2 and 3 in the west arm, the notch to the southeast](runs/taimen_mbx_final.png)
 
 The design is **not signed off**. Both partitions are routed clean with
 their GDS and final views, and have a full sign-off run in both modes that
@@ -34,7 +34,10 @@ south strip (`runs/top_route.rst`, section on vertical chains). On the
 rebuilt top, global routing leaves no horizontal overflow over banks 2 and 3
 (top-gr-x, setup -206.2 ps on global route parasitics against -283.3 ps),
 and the routing stage ends with one M3 spacing marker in band N, against 50
-(top-route-i).
+(top-route-i). Its ECO stage routes clean, with no marker (top-eco-b2), and
+the final stage reads -85.6 ps setup and -0.3 ps hold with the flow's
+constraints on extracted parasitics (top-final-f). No full sign-off has run
+on this database yet.
 
 ## Targets and results
 
@@ -102,8 +105,8 @@ Open:
   its route left 36 router markers (top-eco-a2), 34 of them M6 shorts where
   repeater chains zigzagged from the west strip over the top of bank 3 to band N,
   which also carried the worst slew (1,446 ps). With those chains kept vertical
-  the route has one marker (top-route-i). Still open: the ECO stage, final
-  stage and a full sign-off on that route, the injection
+  the ECO stage's route is clean (top-eco-b2). Still open: a full sign-off
+  of that database (top-final-f), the injection
   of lanes 13 to 15 up the west strip and of lanes 4 and 5 across bank 1,
   the clock balance on routed wires, the clock slew at lane 0's entry gates,
   and the top's supply grid under the partitions' currents.
