@@ -1227,6 +1227,15 @@ something.
      - 0
      - 26,241
      - 409.0 x 729.5
+   * - lane-probe-2
+     - probe: lanes 4 to 7 moved west a quarter of the way to their port columns; tree stage -1.7 / -6.9 ps after repair; global route stopped in its extra iterations after about an hour; not adopted
+     - -207.7
+     - -36,140
+     - -24.3
+     - \-
+     - \-
+     - 26,241
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off
