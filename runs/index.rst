@@ -1236,6 +1236,15 @@ something.
      - \-
      - 26,241
      - 409.0 x 729.5
+   * - top-signoff-6p
+     - partial sign-off on top-final-f (routing, slack, equiv, rtl, lvs): routing and lvs pass, func hold met, shift hold -107.2 ps at the APB inputs; equiv and rtl only the 6 bank scan_in pins
+     - -86.7
+     - \-
+     - -107.2
+     - \-
+     - 0
+     - 26,241
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

@@ -495,3 +495,49 @@ check's figure (all 599 windows had been checked) and the outcome of the
 levels and record checks are not known; the record file is the only part
 of it that was kept, and it is committed as written. The drc and levels
 rows in ``signoff/pending`` still name earlier runs.
+
+Partial sign-off of the clean route (top-signoff-6p)
+----------------------------------------------------
+
+``signoff run signoff/taimen_mbx.toml --only routing,slack,equiv,rtl,lvs``
+on top-final-f ended SIGNOFF FAIL only because the routing and lvs checks
+found nothing under their pending rows, which were then removed. The other
+checks (drc, ir, electrical, clocks, power, bench and the rest) were not run
+on this database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - top-signoff-5
+     - top-signoff-6p
+   * - setup SS / TT / FF, func (ps)
+     - -150.2 / -56.8 / -3.0
+     - -86.7 / -9.1 / met
+   * - setup endpoints over at SS
+     - 119
+     - 133
+   * - output setup at SS (ps)
+     - -19.3
+     - -10.3
+   * - hold SS / FF, func (ps)
+     - -15.7 / -27.8
+     - met / met
+   * - hold SS / TT / FF, shift (ps)
+     - -92.9 / -44.2 / -28.2
+     - -107.2 / -55.5 / -23.3
+   * - routing, lvs
+     - 13 shorts, 1 short group
+     - pass, pass
+
+Lines of the report::
+
+    fail setup/func/SS: -0.086701 ns (at least 0), inj_data[599] to gen_lane[4].u_lane/g_entry[0].store_q[102]$_DFF_P_/D; 133 of 10220 endpoints miss
+    fail output_setup/func/SS: -0.010299 ns (at least 0), gen_lane[15].u_lane/inj_ready_q$_SDFF_PN0_/QN to inj_ready[15]; 1 of 2395 endpoints miss
+    fail hold/shift/SS: -0.10722 ns (at least 0), apb_pwdata[0] to u_apb/enable_q[0]$_SDFFE_PN1P_/D; 70 of 17261 endpoints miss
+
+The equivalence and RTL checks, retried on the new netlist, fail again only
+on the six scan_in pins of banks 1 to 3, with the same message ('tool:'
+rows). The lvs check traced the GDS's metal to the cells' pins, as the kit
+has no LVS deck, and did not look inside the partitions.

@@ -36,8 +36,10 @@ rebuilt top, global routing leaves no horizontal overflow over banks 2 and 3
 and the routing stage ends with one M3 spacing marker in band N, against 50
 (top-route-i). Its ECO stage routes clean, with no marker (top-eco-b2), and
 the final stage reads -85.6 ps setup and -0.3 ps hold with the flow's
-constraints on extracted parasitics (top-final-f). No full sign-off has run
-on this database yet.
+constraints on extracted parasitics (top-final-f). A partial sign-off on it
+(top-signoff-6p) passes routing and lvs and reads setup -86.7 ps at SS,
+func hold met and shift hold -107.2 ps at the APB inputs; its full sign-off
+has not run yet.
 
 ## Targets and results
 
