@@ -55,8 +55,8 @@ uncertainties; before the clock tree the clock is ideal.
 | Credit back after consume | at most 6 cycles | 4 | function-3, every run |
 | Bank at 1.176 ns | met after routing | full sign-off without the ECO stage: -27.8 ps setup at SS (4 endpoints at the input clock gate's enable), -1.4 ps hold at FF (2 endpoints); routing 0 violations, DRC, LVS, grid, IR, power, equivalence and the RTL check pass; 54 slew misses; SIGNOFF OPEN with slack and electrical listed | bank-signoff-3 |
 | Switch at 1.176 ns | met after routing | full sign-off after the ECO stage: -5.9 ps setup at SS (3 `bank_flit` outputs), +1.1 ps hold at FF; routing, DRC, LVS, grid, IR and electrical pass; SIGNOFF OPEN with slack listed | switch-signoff-3, switch-signoff-4 |
-| Top level at 1.176 ns | met after routing; -60 ps at placement | -3.5 ps after the tree (top-cts-n); full sign-off after the ECO stage: -150.2 / -56.8 / -3.0 ps at SS / TT / FF, on the injection of lane 15 up the west strip and of lane 4 across bank 1 (119 of 10,220 endpoints at SS); -377.2 ps before the channel and ECO work (top-signoff-3) | top-cts-n, top-signoff-5 |
-| Hold, SS and FF | met | switch +1.1 ps at FF; bank -1.4 ps at FF (2 endpoints); top -15.7 / -27.8 ps at SS / FF in func at the banks' `cons_ready` inputs and -92.9 ps in shift at SS from `apb_pwdata[0]` | switch-signoff-4, bank-signoff-5, top-signoff-5 |
+| Top level at 1.176 ns | met after routing; -60 ps at placement | partial sign-off of the clean route: -86.7 / -9.1 ps at SS / TT, FF met (top-signoff-6p); full sign-off of the earlier route: -150.2 / -56.8 / -3.0 ps at SS / TT / FF, on the injection of lane 15 up the west strip and of lane 4 across bank 1 (119 of 10,220 endpoints at SS); -377.2 ps before the channel and ECO work (top-signoff-3) | top-signoff-6p, top-signoff-5 |
+| Hold, SS and FF | met | switch +1.1 ps at FF; bank -1.4 ps at FF (2 endpoints); top met in func and -107.2 ps in shift at SS from `apb_pwdata[0]` on the clean route (top-signoff-6p), -15.7 / -27.8 ps func hold on the earlier one | switch-signoff-4, bank-signoff-5, top-signoff-6p |
 | Clock balance across partition boundaries | within 30 ps | on the final SPEF of all three levels 41.5 to 120.3 ps at SS (banks' boundary registers at 750.2 to 884.8 ps on average) and 30.8 to 129.5 ps at FF, no boundary within 30 ps, a listed miss; the branches are balanced on the placement estimate | clocks-s8 |
 | Port budgets (470/590/470/530 ps, APB 4.0 ns) | met at sign-off | input setup -150.2 ps (lanes 15 and 4), output setup -19.3 ps (2 of 2,395 outputs); port skew 97.5 ps at SS against 58.8 ps | top-signoff-5 |
 | SLVT share | at most 28% of cells | bank 0.0%, switch 1.2%, top 1.5% of the placed cells | targets-s4 |
