@@ -259,8 +259,8 @@ Senders keep to the following rules:
 2. A sender has at most one open message per bank. A message is open from the
    acceptance of its first store until its final store has been accepted.
 3. A sender reuses a slot only after the message in it has been consumed. It
-   learns this from returned credits or from a protocol agreed with the
-   receiver.
+   learns this from a protocol agreed with the receiver, because a returned
+   credit does not name its slot.
 
 The receiver may be any core, the sender included. Stores from different
 senders may interleave in any way, including stores to different slots of the
@@ -299,7 +299,10 @@ may stay low for any time. The consume fields are defined only while
 A message is presented as its words in positions 0 to n-1, with
 ``cons_last`` high on word n-1, ``cons_sender`` and ``cons_slot`` constant and
 ``cons_word`` giving the position. The next message may follow at the next
-edge. With ``cons_ready`` held high a consume port delivers one word per cycle.
+edge. With ``cons_ready`` held high a consume port delivers one word per cycle
+while one sender feeds it. When several senders feed one receiver, a word can
+come a cycle late, also inside a message, where a write goes ahead of the read
+(see the plan, section Macro port arbitration).
 
 The messages of one receiver are presented in the order in which they became
 complete in the bank. Messages from one sender to one receiver therefore
@@ -425,7 +428,7 @@ The two bounds of the requirements are measured as follows.
      - The final store of a message is accepted.
      - First edge at which ``cons_valid`` is high with word 0 of that
        message.
-     - 8
+     - 8, and never fewer
      - 10
    * - Credit return
      - The final word of a message is consumed.
@@ -461,7 +464,7 @@ from the edge at which a store is accepted.
        that ends at this edge).
      - 4
    * - ``inj_credit`` shows the credit of a dropped store returned.
-     - 7
+     - 8
 
 An error is set in the core domain at edge 5 after the store's acceptance
 when nothing waits, and an APB read that completes at least three ``pclk``
@@ -641,7 +644,8 @@ side. STATUS bit 0 reads 1 from the write until the core side has loaded a copy
 that carries it and the copy's handshake has finished. It also reads 1 while
 the core side holds no valid copy. When it reads 0, all earlier writes are in
 effect on the core side. With both domains out of reset and both clocks
-running, STATUS bit 0 returns to 0 within 24 ``pclk`` cycles of the last write.
+running, STATUS bit 0 returns to 0 within 24 ``pclk`` cycles of the last write
+or of the later reset release, whichever comes last.
 Reads of ENABLE and CREDIT_LIMIT return the APB-side value at all times.
 
 Error registers
@@ -659,9 +663,10 @@ Reset
 The two domains are reset separately, and each reset may be asserted alone, at
 any time, including in mid-traffic. A reset input must stay low for at least
 four rising edges of its domain's clock, and that clock must run during the
-reset. In simulation the testbench changes a reset input away from the clock's
-rising edge. Port outputs change only after a rising edge of their domain's
-clock.
+reset. Either clock may stop while its domain is out of reset, and the block
+goes on when the clock runs again. In simulation the testbench changes a reset
+input away from the clock's rising edge. Port outputs change only after a
+rising edge of their domain's clock.
 
 Core domain reset
 ~~~~~~~~~~~~~~~~~
@@ -702,18 +707,22 @@ The core domain goes on with its old copy, so stores, consumes and credits
 continue and the error bits are kept.
 
 After ``presetn`` rises, ``apb_pready`` rises after the second rising edge of
-``pclk``, and a transfer whose access phase is in progress at that edge
-completes there. An access started in the first cycle after the release
-completes normally. The APB domain then sends a copy of its reset values, and
-the core side uses ENABLE = 0xFFFF and CREDIT_LIMIT = POOL within 24 ``pclk``
-cycles of the release.
+``pclk``. A transfer whose access phase is in progress at that edge completes
+at the next rising edge of ``pclk``, the first at which ``apb_pready`` is
+high. An access started in the first cycle after the release completes
+normally. The APB domain then sends a copy of its reset values, and the core
+side uses ENABLE = 0xFFFF and CREDIT_LIMIT = POOL within 24 ``pclk`` cycles of
+the release.
 
 Both domains
 ~~~~~~~~~~~~
 
 When both domains are reset, the core side keeps ``inj_ready`` low until the
-APB domain has left its reset and sent its reset values. The rules for each
-domain alone apply otherwise.
+APB domain has left its reset and sent its reset values. If ``rst_n`` rises
+before the APB reset has cleared the APB registers (the third rising edge of
+``pclk`` after ``presetn`` falls), the core side may load the copy in progress
+and raise ``inj_ready`` with the old ENABLE until the reset values arrive. The
+rules for each domain alone apply otherwise.
 
 Unknown values
 ~~~~~~~~~~~~~~

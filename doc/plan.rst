@@ -230,6 +230,9 @@ The rule first planned, a start bit that avoids the macro of the core's
 concurrent read, loses read cycles at message boundaries whenever lengths are
 mixed.
 
+A read cycle is lost when a core holds ``cons_ready`` high and a complete
+message is waiting or being presented, but its consume port offers no word.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
@@ -256,11 +259,11 @@ mixed.
      - about 8%, none at 90% load
      - grows, bounded at 90% load
 
-The table gives the figures of a cycle model of one core that follows this
-section and the next two register by register. For the rows with random
-lengths, a search over the start bits of every message with the whole stream
-known still loses 2% to 5%, so most of the loss comes from the store stream
-and not from the rule. A receiver fed at one store per cycle by several
+The rows are figures of a cycle model of one core, which follows this section
+and the next two register by register, and not of the RTL. For the rows with
+random lengths, a search over the start bits of every message with the whole
+stream known still loses 2% to 5%, so most of the loss comes from the store
+stream and not from the rule. A receiver fed at one store per cycle by several
 senders with mixed lengths therefore takes 0.92 to 0.97 words per cycle. The
 credit pool and the slots hold the growing backlog for the length of a burst,
 and over a longer stream the senders are held back by credits.
@@ -283,7 +286,8 @@ in the macro's write queue, which holds two entries of 128 data bits and an
 An accepted store enters its macro's queue at the end of c4, and without
 contention it is written in c5. A bank accepts at most one store per cycle, so
 each core sees at most one write and one read per cycle against two macros,
-and a read slips only in a cycle in which a full queue writes ahead.
+and a read slips only in a cycle in which a full queue writes ahead or its
+row is still queued.
 
 Sequence numbers
 ~~~~~~~~~~~~~~~~
@@ -343,9 +347,12 @@ budgets), the issue decision uses registers only. A read is issued when the
 skid's registered occupancy plus the reads in the request and landing
 registers is below four. The skid then cannot overflow even if the port
 stalls from that cycle on. The decision does not count the handshake of its
-own cycle, and the fourth entry makes up for it. With ``cons_ready`` held
-high the port still delivers one word per cycle. Read data goes into a
-register in the bank before any other logic.
+own cycle, and the fourth entry makes up for it. The skid therefore does not
+itself limit the rate. With ``cons_ready`` held high the port delivers one word
+per cycle while one sender feeds the core. When several senders feed it, a
+read can wait a cycle under the rules of Macro port arbitration, also inside a
+message, and the port can then offer no word for a cycle. Read data goes
+into a register in the bank before any other logic.
 
 ``cons_ready`` drives only the advance of the skid (the valid bit of the port
 entry, the spare pointers and the load enables of the entries) and the
@@ -379,9 +386,11 @@ Returns come from the four consume ports (on the final word of a slot, from
 the consumed register one cycle after the handshake) and from c4 (drops and
 aborts), so up to five can arise in one cycle. They are added into a
 per-sender accumulator of sixteen 5-bit sums, which drains one
-sender per cycle in round-robin order. When nothing is pending, a new return
-goes straight to the output register, which keeps the uncontended credit loop
-at four cycles. A sum cannot exceed POOL, so five bits are enough.
+sender per cycle in round-robin order. When nothing is pending, a consume
+return goes straight to the output register, which keeps the uncontended
+credit loop at four cycles. A return from c4 is first registered in a held
+entry of the accumulator and reaches the output register one cycle later. A
+sum cannot exceed POOL, so five bits are enough.
 
 The switch registers each bank's return once and decodes it to
 ``credit_valid[4*sender+bank]``, with ``credit_count[5b+4:5b]`` taken from the
@@ -521,8 +530,8 @@ Counting from the cycle of the handshake on a slot's final word:
 This gives 4 cycles against the bound of 6. The consumed register keeps
 ``cons_ready``, which arrives late in the cycle, away from the accumulator's
 adders and select and from the scoreboard. A drop or abort decided in c4 of a
-store follows the same path from c4, so its credit shows at the port in cycle
-7 of that store.
+store passes the accumulator's held entry before the output register, so its
+credit shows at the port in cycle 8 of that store.
 
 Configuration and resets
 ------------------------
