@@ -548,17 +548,18 @@ The APB side holds ENABLE, CREDIT_LIMIT and two 16-bit clear masks for the
 error registers. A write to ENABLE, CREDIT_LIMIT or an error register marks a
 copy pending. A copy is a four-phase handshake:
 
-1. The APB side loads {enable, limit, clear masks} into a held register and
-   raises ``req``.
+1. The APB side loads {enable, limit, clear masks} into a held register,
+   empties its clear masks and raises ``req``.
 2. The core side sees ``req`` through ``mbx_sync``, loads the copy, applies
    the clear masks to its sticky error registers, sets its configuration-valid
    bit and raises ``ack``.
-3. The APB side sees ``ack``, drops ``req`` and clears the mask bits it sent.
+3. The APB side sees ``ack`` and drops ``req``.
 4. The core side sees ``req`` low and drops ``ack``. The APB side waits for
    ``ack`` low before it starts the next copy.
 
 Writes made during a copy are sent by the next one. ENABLE and CREDIT_LIMIT
-send their last value, and clear bits accumulate by OR until sent. The held
+send their last value, and clear bits accumulate by OR until sent, also a bit
+that the copy in flight already carries. The held
 register is stable from before ``req`` rises until ``ack`` is seen, and its
 bits reach the core side without synchronizers under a maximum delay of one
 core clock period. The held register has no reset and changes only when a copy

@@ -152,9 +152,11 @@ module mbx_apb
         credit_limit_q <= limit_value;
       end
 
-      clear_sequence_q <= (clear_sequence_q & ~({CORES{finish}} & copy_clear_sequence))
+      // A copy takes the clear masks when it starts, and the held copy carries them from then
+      // on, so a clear written while that copy is in flight stays in the mask for the next one.
+      clear_sequence_q <= (clear_sequence_q & ~{CORES{start}})
                         | ({CORES{write_error_sequence}} & pwdata[CORES-1:0]);
-      clear_drop_q <= (clear_drop_q & ~({CORES{finish}} & copy_clear_drop))
+      clear_drop_q <= (clear_drop_q & ~{CORES{start}})
                     | ({CORES{write_error_drop}} & pwdata[CORES-1:0]);
 
       pending_q <= (pending_q & !start) | write_config;

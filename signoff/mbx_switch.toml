@@ -16,22 +16,32 @@ name = "shift"
 sdc = ["flow/sdc/mbx_switch.sdc"]
 vars = { MODE = "shift" }
 
-# partition budgets from the plan's section on partition port budgets
-# the lane's head and stamp take 500 ps before the switch, and the grant leaves 580 ps to the top's wire and lane logic
+# partition budgets from the plan's section on partition port budgets: each port delay is the period
+# less the switch's own share
+# lanes: 600 ps in the switch; grant (in_ready): 500 ps in the switch
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
 input_ns = [0.0, 0.576]
-output_ns = [0.0, 0.580]
+output_ns = [0.0, 0.676]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# registered ports: 200 ps (250 for the decoded credits) in the source, 650 ps of top wire, 260 ps in the destination
+# decoded credits: 250 ps in the switch
+[[timing.port]]
+name = "credit_*"
+modes = ["func"]
+input_ns = [0.0, 0.916]
+output_ns = [0.0, 0.926]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# registered ports: 200 ps in the source, 650 ps of top wire, 260 ps in the destination
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.916]
-output_ns = [0.0, 0.926]
+output_ns = [0.0, 0.976]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -75,12 +75,18 @@ module mbx_tb_apb (
     end
   endtask
 
+  // A transfer opens its setup phase at the drive point after the next edge, so transfers in a row
+  // complete three edges apart. With back_to_back set it opens at once, which must be at the drive
+  // point where the previous transfer ended, and completes two edges after it.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
-                          output logic [31:0] data, output bit error, output longint done_edge);
+                          output logic [31:0] data, output bit error, output longint done_edge,
+                          input bit back_to_back = 0);
     int waits = 0;
     bit in_reset = 0;
-    @(posedge pclk);
-    drive_point();
+    if (!back_to_back) begin
+      @(posedge pclk);
+      drive_point();
+    end
     psel = 1;
     penable = 0;
     pwrite = write;

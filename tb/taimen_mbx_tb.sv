@@ -316,12 +316,13 @@ module taimen_mbx_tb;
   endtask
 
   // apb accesses checked against the register model
-  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] data);
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] data,
+                            input bit back_to_back = 0);
     bit error;
     longint done_edge;
     logic [11:0] word_address = address;
     string kind = write ? "write" : "read";
-    u_apb.transfer(write, address, value, data, error, done_edge);
+    u_apb.transfer(write, address, value, data, error, done_edge, back_to_back);
     if (error != !registers.mapped(word_address)) begin
       fail($sformatf("APB %s of %h: pslverr %0b", kind, address, error));
     end
@@ -342,9 +343,9 @@ module taimen_mbx_tb;
     end
   endtask
 
-  task automatic apb_write(logic [11:0] address, logic [31:0] value);
+  task automatic apb_write(logic [11:0] address, logic [31:0] value, bit back_to_back = 0);
     logic [31:0] data;
-    apb_access(1, address, value, data);
+    apb_access(1, address, value, data, back_to_back);
   endtask
 
   task automatic apb_read(logic [11:0] address, output logic [31:0] data);
@@ -1785,6 +1786,54 @@ module taimen_mbx_tb;
     check_error_registers("zero written");
     apb_configure(ADDR_ERROR_DROP, 32'hFFFF_FFFF);
     check_error_registers("all cleared");
+    clear_during_copy();
+  endtask
+
+  // A clear of a bit written while the copy of an earlier clear of that bit is in flight must go out with
+  // the next copy. Each case counts clk edges from a pclk edge. Clear 1 completes three pclk cycles later,
+  // and the core side loads its copy about 13 ns after that. A second drop to the same receiver sets the
+  // bit again five edges after its acceptance, and the ten acceptance edges swept move that from about 5 ns
+  // before the load to the last edge before clear 2 can complete. Clear 2 follows clear 1 by 2 to 4 pclk
+  // cycles, so at 2 and 3 it completes before the APB side has seen the acknowledge of the first copy.
+  task automatic clear_during_copy();
+    int sender = 5;
+    int receiver = 8;
+    logic [31:0] mask = 32'h1 << receiver;
+    int last = int'($floor(5 * PCLK_PERIOD / period_ns)) - 5;
+    longint start;
+    logic [31:0] data;
+
+    for (int gap = 2; gap <= 4; gap++) begin
+      for (int offset = last - 9; offset <= last; offset++) begin
+        @(posedge apb_clock);
+        start = cycle;
+        range_drop(sender, receiver, start + 2);
+        range_drop(sender, receiver, start + offset);
+        apb_write(ADDR_ERROR_DROP, mask);
+        if (gap == 2) begin
+          apb_write(ADDR_ERROR_DROP, mask, 1);
+        end else begin
+          repeat (gap - 3) @(posedge apb_clock);
+          apb_write(ADDR_ERROR_DROP, mask);
+        end
+        apb_settle();
+        repeat (4) @(posedge apb_clock);
+        apb_read(ADDR_ERROR_DROP, data);
+        if (data !== {16'h0, model.sticky_drop}) begin
+          fail($sformatf("clear during a copy, drop at edge %0d, clears %0d pclk cycles apart: ERROR_DROP %h, expected %h",
+                         offset, gap, data, model.sticky_drop));
+        end
+      end
+    end
+  endtask
+
+  // out of range at either size
+  task automatic range_drop(int s, int receiver, longint due);
+    if (SLOTS < 128) begin
+      store(s, receiver, SLOTS, 0, 1, due);
+    end else begin
+      store(s, receiver, 0, WORDS, 1, due);
+    end
   endtask
 
   // The APB registers run on clk with pclk held low. Inputs change SHIFT_INPUT_DELAY after a rising edge of

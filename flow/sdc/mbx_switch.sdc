@@ -25,10 +25,12 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port delays are the share of the period that the other side and the top's wires take, after the
-# partition port budgets.
+# Each port delay is everything outside the partition in the plan's partition port budgets: the
+# period less the switch's own share (lanes 600, grant 500, registered inputs 260, registered
+# outputs 200, decoded credits 250 ps), which leaves the other side, the top's wires, the spare,
+# the setup uncertainty and the arrival difference at the boundary.
 set budget [dict get {
-  func {lanes 576 grant 580 inputs 916 outputs 976 credits 926}
+  func {lanes 576 grant 676 inputs 916 outputs 976 credits 926}
   shift {lanes 4000 grant 4000 inputs 4000 outputs 4000 credits 4000}
 } $mode]
 source /opt/signoff/sdc.tcl

@@ -56,11 +56,12 @@ proc partition_segments {chain} {
   }
 }
 
-# Each top-level chain starts with a segment of the top's own scan flops and then runs through
-# the partition chains that the RTL gives it. The top's segments are cut from a serpentine order
-# so that every chain comes out close to the mean length, and handed out from west to east in the
-# order of the first partition scan input of each chain, so that a segment ends near the partition
-# that it feeds.
+# Each top-level chain runs through the partition chains that the RTL gives it and ends with a
+# segment of the top's own scan flops, so that every partition scan pin keeps its RTL net and only
+# the drivers of the scan_out ports change. The top's segments are cut from a serpentine order so
+# that every chain comes out close to the mean length, and handed out from west to east in the
+# order of the last partition scan output of each chain, so that a segment starts near the
+# partition that feeds it.
 proc stitch_top_chains {chains {strip 10.0}} {
   set block [ord::get_db_block]
   set west [[$block getDieArea] xMin]
@@ -92,24 +93,41 @@ proc stitch_top_chains {chains {strip 10.0}} {
   set wanted [lmap length $inside {expr {max(0.0, $target - $length)}}]
   set scale [expr {[llength $flops] / [tcl::mathop::+ 0.0 {*}$wanted]}]
 
-  # chains by the x of their first partition scan input
+  # chains by the x of their last partition scan output
   set keyed {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    lassign [[lindex [partition_segments $chain] 0] getAvgXY] found x y
+    set entry [lindex [partition_segments $chain] end]
+    regexp {scan_in\[([0-9]+)\]} [[$entry getMTerm] getName] -> index
+    lassign [[[$entry getInst] findITerm "scan_out\[$index\]"] getAvgXY] found x y
     lappend keyed [list $x $chain]
   }
   set order [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
 
   set scan_enable [[$block findBTerm scan_en] getNet]
+  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set first 0
   set lengths [lrepeat $chains 0]
   foreach chain $order {
     set count [expr {$chain == [lindex $order end] ? [llength $flops] - $first : round([lindex $wanted $chain] * $scale)}]
     set members [lrange $flops $first [expr {$first + $count - 1}]]
     incr first $count
+    lset lengths $chain [expr {$count + [lindex $inside $chain]}]
+    if {![llength $members]} {
+      continue
+    }
 
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set previous $port_net
+    # the last partition's scan output moves from the port net to a link into the top's segment
+    set entry [lindex [partition_segments $chain] end]
+    regexp {scan_in\[([0-9]+)\]} [[$entry getMTerm] getName] -> index
+    set exit [[$entry getInst] findITerm "scan_out\[$index\]"]
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    if {[$exit getNet] ne $port_net} {
+      error "chain $chain: [[$entry getInst] getName]/scan_out\[$index\] does not drive scan_out\[$chain\]"
+    }
+    set previous [odb::dbNet_create $block "scan_link_$chain"]
+    $exit disconnect
+    $exit connect $previous
+
     foreach flop $members {
       [$flop findITerm SE] connect $scan_enable
       [$flop findITerm SI] connect $previous
@@ -120,14 +138,11 @@ proc stitch_top_chains {chains {strip 10.0}} {
       set previous [$output getNet]
     }
 
-    # the first partition on the chain now follows the top's segment
-    set segments [partition_segments $chain]
-    if {[llength $members] && [llength $segments]} {
-      set entry [lindex $segments 0]
-      $entry disconnect
-      $entry connect $previous
-    }
-    lset lengths $chain [expr {$count + [lindex $inside $chain]}]
+    set output_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+    $output_buffer setLocation {*}[[lindex $members end] getLocation]
+    $output_buffer setPlacementStatus PLACED
+    [$output_buffer findITerm A] connect $previous
+    [$output_buffer findITerm Y] connect $port_net
   }
   return $lengths
 }
