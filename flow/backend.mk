@@ -1,6 +1,6 @@
 cts_inputs = build/$(1)/4_place.odb $(common) flow/cts.tcl flow/sdc/$(1).sdc
 route_inputs = build/$(1)/5_cts.odb $(common) flow/route.tcl flow/sdc/$(1).sdc
-eco_inputs = build/$(1)/6_route.odb $(common) flow/eco.tcl flow/sdc/$(1).sdc
+eco_inputs = build/$(1)/6_route.odb $(common) flow/eco.tcl flow/clock_slew.tcl flow/sdc/$(1).sdc
 # The final stage starts from the ECO stage's database at the levels named here, and from the
 # routed one elsewhere.
 ECO_LEVELS ?= mbx_switch

@@ -56,6 +56,13 @@ proc footprint {master} {
   return $footprint
 }
 
+# clock pins
+# Only the first round adds cells, so the far registers' buffers go in there.
+source $flow_dir/clock_slew.tcl
+if {$round == 1} {
+  puts "clock slew buffers: [buffer_slow_clock_pins 60]"
+}
+
 # threshold swaps after routing
 # A swap between LVT and SLVT keeps the cell's layout apart from the implant layer, so the wires
 # and their extracted parasitics stay exact, and the margin covers only the difference from the
@@ -176,9 +183,11 @@ dict for {net driver} $slow_nets {
 set_max_transition $liberty_slew_limit [current_design]
 
 # hold
-# The HB delay cells are freed for hold repair alone, as in the stages before.
+# The HB delay cells are freed for hold repair alone, as in the stages before. New nets have only
+# the placement estimate here, and the own clock buffers of two input registers read 9 ps later
+# once routed and extracted (-5.9 ps of hold, switch-eco-4), so hold is repaired to 10 ps.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 0 -max_buffer_percent 1
+repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 
 # after, with the new nets unextracted
 report_checks -path_delay max -group_path_count 20 -format end -digits 1

@@ -343,3 +343,42 @@ does not know, and neither is proved:
 takes 14 APB edges before the release. The specification counts from the
 release. The mutants, gatesim and coverage checks have not run with the new
 runs yet.
+
+Clear during a copy (function-5)
+--------------------------------
+
+ERROR_DROP and ERROR_SEQUENCE lost a clear written while the copy of an
+earlier clear of the same bit was in flight. When that copy finished, the APB
+side took out of its mask every bit the copy carried, the new write included,
+so the next copy carried no clear and the bit stayed set after STATUS bit 0
+had read 0. The masks are now emptied when a copy starts, since the held
+copy carries the bits from then on.
+
+The ``apb_config`` run ends with a sweep of 30 cases on ERROR_DROP bit 8:
+clear 2 completes 2, 3 or 4 ``pclk`` cycles after clear 1, and a second drop
+to receiver 8 sets the bit again at one of ten ``clk`` edges from about 5 ns
+before the core side loads the first copy to the last edge before clear 2.
+After STATUS bit 0 reads 0 and four more ``pclk`` cycles, ERROR_DROP must
+read 0. The writes two cycles apart need a back-to-back transfer of the APB
+driver. A sequence error cannot be caused from the ports without failing the
+checker, so ERROR_SEQUENCE, which shares the code, has no case of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``apb_config``
+   * - before the mend, in a scratch copy
+     - BENCH FAIL, 12 errors: the second drop at or after the load, clears 2
+       or 3 cycles apart
+   * - after the mend
+     - BENCH PASS, 12,299 cycles
+
+The run before the mend ended::
+
+    BENCH FAIL at 5373.370 ns: clear during a copy, drop at edge 32, clears 2 pclk cycles apart: ERROR_DROP 00000100, expected 0000
+    BENCH FAIL (12 errors)
+
+``signoff run signoff/taimen_mbx.toml --only lock,design,bench,coverage,mutants -j 3``
+on the mended RTL (commit 4c0e8c2) passes all five checks: bench 16 of 16, lines and branches
+100%, mutants 93.3% with survivors 8 and 12 as before (function-4).

@@ -1245,6 +1245,96 @@ something.
      - 0
      - 26,241
      - 409.0 x 729.5
+   * - bank-route-9
+     - rebuild from synthesis on a new machine beside the switch and the top, route and final: routing 4,815 s, 24.3 GB; final views equal to the committed ones byte for byte
+     - -27.2
+     - -56
+     - -1.7
+     - 0
+     - 0
+     - 43,618
+     - 194.7 x 187.1
+   * - switch-place-8
+     - placement with the grant's output delay at 676 ps (was 580 ps)
+     - -10.4
+     - -76
+     - +0.6
+     - \-
+     - \-
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-route-6
+     - tree stage (grant +0.2 ps, setup met) and routing beside the bank and the top, 3,260 s, 16.1 GB
+     - -3.4
+     - -10
+     - +2.5
+     - 0
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-eco-3
+     - ECO stage on switch-route-6, figures on its own extraction after the second round; LEF equal to the committed one, Liberty views new
+     - +0.7
+     - 0
+     - +3.2
+     - \-
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-signoff-7
+     - full sign-off on switch-eco-3 (--record): SIGNOFF FAIL, 25 passed; slack met (its pending row removed), clock pin slew 65.3 ps at TT on 2 input registers of lane 0, 88 um from their leaf buffer
+     - +1.1
+     - \-
+     - +3.0
+     - \-
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-eco-4
+     - ECO stage with an own clock buffer beside each register clock pin over 60 ps at SS (2 buffers); hold -5.9 ps at those registers after routing, since the buffers' nets were estimated at the hold repair
+     - +0.6
+     - 0
+     - -5.9
+     - \-
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - top-place-r
+     - placement from synthesis with the mended clear masks and the top's scan segments at the chain tails
+     - -512.9
+     - -245,782
+     - -24.2
+     - \-
+     - \-
+     - 26,212
+     - 409.0 x 729.5
+   * - top-cts-s
+     - tree stage on top-place-r, 4,418 hold cells; the shift session found no shift hold path under 10 ps
+     - +1.3
+     - 0
+     - -11.6
+     - \-
+     - \-
+     - 26,212
+     - 409.0 x 729.5
+   * - top-gr-y
+     - global route of top-cts-s, 1,766 s
+     - -208.9
+     - -19,123
+     - -17.8
+     - 5,380
+     - \-
+     - 26,212
+     - 409.0 x 729.5
+   * - top-route-j
+     - all router passes on top-gr-y on ten threads, first hour beside the partitions' routes, 7,880 s, 31.4 GB: 39 markers, 27 on the west edge of banks 2 and 3 and 12 on bank 1's edge at x 208 um, M6 shorts against the banks' supply pins
+     - \-
+     - \-
+     - \-
+     - \-
+     - 39
+     - 26,212
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

@@ -219,3 +219,58 @@ the figures of switch-signoff-5 (-5.854 ps setup on 3 of 716 output
 endpoints, +1.063 ps hold, 5.60 mW). The mutants check passed with the
 survivors 25, 29 and 93 named in the function record. The record check now
 reads N/A, as the run writes the figures rather than comparing them.
+
+Grant budget (switch-route-6, switch-signoff-7)
+-----------------------------------------------
+
+The grant's output delay had been set to 580 ps, the top's wires and the
+lane side only, where every other port delay is the period less the switch's
+own share. By the plan's rule the grant leaves 1,176 - 500 = 676 ps outside
+the switch, which the SDC and the sign-off configuration now give
+``in_ready``. The configuration's ``*`` outputs read 0.976 ns as in the SDC,
+and the decoded credits have their own entry at 0.926 ns.
+
+The switch was rebuilt from synthesis with that SDC beside the bank and the
+top (routing 3,260 s on eight threads, 16.1 GB, slower than switch-route-5's
+1,855 s with all three levels routing at once). After the tree the grant read
++0.2 ps on the placement estimate, and the ECO stage ended at +0.7 ps setup
+and +3.2 ps hold on its own extraction. The views' LEF came out byte for byte
+equal to the committed one, and the three Liberty views changed.
+
+``signoff run signoff/mbx_switch.toml -j 4 --record`` (switch-signoff-7)
+ended SIGNOFF FAIL with 25 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - switch-signoff-6 (grant at 580 ps)
+     - switch-signoff-7 (grant at 676 ps)
+   * - setup at SS
+     - -5.9 ps (3 ``bank_flit`` outputs)
+     - +1.1 ps (``bank_flit[15]``)
+   * - grant ``in_ready`` at SS
+     - met
+     - +2.9 ps (``in_ready[15]``)
+   * - hold at FF
+     - +1.1 ps
+     - +3.0 ps
+   * - clock pin slew at TT
+     - met
+     - 65.3 ps at ``g_input[0].flit_q[85]``, 2 of 3,260 pins over 60 ps
+   * - power
+     - 5.60 mW
+     - 5.60 mW
+
+Slack failed only because the pending row ``mbx_switch:slack`` had nothing
+left under it, so the row is removed::
+
+    FAIL  slack        30 of 31 items passed, 510 s
+            fail pending/*: nothing fails under the pending row mbx_switch:slack: remove the row
+    FAIL  clocks       8 of 10 items passed, 1039 s
+            fail slew/func/TT: 65.288 ps (at most 60), g_input[0].flit_q[85]$_DFF_P_/CLK; 2 of 3260 pins over
+
+The two slow clock pins belong to input registers of lane 0 at x 29.7 um,
+88 um from their leaf buffer ``clkbuf_4_4__f_g_input[0].gated_clk`` (x 118.0
+um), whose other five sinks see 21 to 31 ps. The driver's own edge is 21.4 ps,
+so the wire alone makes the slow edge, and no larger driver mends it.

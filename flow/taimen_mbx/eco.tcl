@@ -118,6 +118,10 @@ proc footprint {master} {
   return $footprint
 }
 
+# clock pins
+source $flow_dir/clock_slew.tcl
+puts "clock slew buffers: [buffer_slow_clock_pins 60]"
+
 # setup
 # Sizing and threshold swaps only, as in the partitions' ECO stage: a new buffer would need a row
 # near nets that cross the banks, where none is free. Registers keep their size, since a resized
@@ -302,9 +306,13 @@ puts "cells added $added, resized $resized, threshold swapped $swapped, moved $m
 # pins without an access point
 # A detailed route on the routed top can stop on a pin next to a changed cell that the router
 # finds no access point for, on a net that was not changed (DRT-1231). The make rule lists such
-# pins here and runs the stage again, and their nets are routed again as well.
-set access_file $build/6_eco_access_pins.txt
-if {[file exists $access_file]} {
+# pins in the build folder and runs the stage again, and their nets are routed again as well. The
+# committed list holds the pins that stopped an earlier ECO stage (u_bank1/cons_slot[27] in
+# top-eco-b), whose nets are routed again from the first attempt.
+foreach access_file [list $flow_dir/taimen_mbx/eco_access_pins.txt $build/6_eco_access_pins.txt] {
+  if {![file exists $access_file]} {
+    continue
+  }
   set file [open $access_file]
   foreach pin [split [string trim [read $file]] \n] {
     if {$pin eq ""} {
