@@ -116,9 +116,11 @@ scan-s5f shifted all eight of the top's chains on the final databases of
 all three levels (top-final-a, bank-route-7, switch-eco-2; ``make
 CHECK_DIR=build/checks-s5s CHECK_ODB_LEVEL=build/LEVEL/7_final.odb
 check-scan-taimen_mbx``), with the lengths of top-place-k (6,659, 6,204,
-6,204, 6,204, 6,659, 6,204, 6,204, 6,201), and passed. It stands in for the
-six partition ``scan_in`` pins that sign-off's equiv and rtl checks cannot
-take as inserted (``signoff/pending``).
+6,204, 6,204, 6,659, 6,204, 6,204, 6,201), and passed.
+
+scan-s6 (``make check-scan-taimen_mbx``) shifted the top's chains on the
+placed database of top-place-r, in which the top's own segments follow the
+partition chains, with the same lengths, and passed.
 
 Four-state reset run
 --------------------

@@ -875,12 +875,12 @@ share per level, since the sign-off command does not.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 511e82b, the last change to ``rtl/`` (the lane's
-registered ``inj_ready``). Both partitions were taken from that RTL to GDS
-and through a full sign-off run, and the top level through its clock tree.
-None of these runs called for an RTL change. A later change to ``rtl/`` needs a reason from a report, a review
-finding or a failing test, named in its commit message, and the ECO plan
-below governs the two functional changes.
+The RTL is frozen at commit 4c0e8c2, the last change to ``rtl/`` (the APB
+side's clear masks, emptied when a copy starts). Only ``mbx_apb`` in the top level changed after
+the first freeze, so the partitions' RTL is that of their GDS. A later change
+to ``rtl/`` needs a reason from a report, a review finding or a failing test,
+named in its commit message, and the ECO plan below governs the two
+functional changes.
 
 ECO plan
 --------

@@ -57,10 +57,10 @@ proc footprint {master} {
 }
 
 # clock pins
-# Only the first round adds cells, so the far registers' buffers go in there.
+# Only the first round routes, so the far registers change leaves there.
 source $flow_dir/clock_slew.tcl
 if {$round == 1} {
-  puts "clock slew buffers: [buffer_slow_clock_pins 60]"
+  puts "slow clock pins mended: [mend_slow_clock_pins 60]"
 }
 
 # threshold swaps after routing
@@ -183,11 +183,9 @@ dict for {net driver} $slow_nets {
 set_max_transition $liberty_slew_limit [current_design]
 
 # hold
-# The HB delay cells are freed for hold repair alone, as in the stages before. New nets have only
-# the placement estimate here, and the own clock buffers of two input registers read 9 ps later
-# once routed and extracted (-5.9 ps of hold, switch-eco-4), so hold is repaired to 10 ps.
+# The HB delay cells are freed for hold repair alone, as in the stages before.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+repair_timing -hold -hold_margin 0 -max_buffer_percent 1
 
 # after, with the new nets unextracted
 report_checks -path_delay max -group_path_count 20 -format end -digits 1
@@ -243,6 +241,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+foreach name $::clock_rewired_nets {
+  dict set touched $name [$block findNet $name]
 }
 puts "cells added $added, resized $resized, threshold swapped $swapped, moved $moved"
 puts "nets routed again: [dict size $touched]"

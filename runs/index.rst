@@ -1335,6 +1335,42 @@ something.
      - 39
      - 26,212
      - 409.0 x 729.5
+   * - top-eco-c
+     - ECO stage on top-route-j with the switch views of switch-eco-4: stopped in hold repair with RSZ-0060 (1,121 hold buffers) after 577 s; figures before repair, lane 15's chain with 385 um over banks 3 and 2 unrepeated, bank 3's cons_data outputs 150 ps early
+     - -462.2
+     - \-
+     - -153.5
+     - \-
+     - \-
+     - 26,212
+     - 409.0 x 729.5
+   * - switch-eco-5
+     - ECO stage as switch-eco-4 with hold repaired to a 10 ps margin: 85 cells added, 1,751 s; the two re-clocked registers still -6.4 ps of hold after routing; not kept
+     - 0.0
+     - 0
+     - -6.4
+     - \-
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-eco-6
+     - ECO stage moving each register clock pin over 60 ps at SS to the nearest leaf of its tree (2 pins to clknet_4_8), 6 cells added, 24 nets routed again; LEF equal to the committed one
+     - +0.6
+     - 0
+     - +3.3
+     - \-
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-signoff-8
+     - full sign-off on switch-eco-6 (--record): SIGNOFF PASS, 27 checks passed
+     - +0.9
+     - \-
+     - +3.8
+     - \-
+     - 0
+     - 12,219
+     - 138.8 x 74.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

@@ -274,3 +274,55 @@ The two slow clock pins belong to input registers of lane 0 at x 29.7 um,
 88 um from their leaf buffer ``clkbuf_4_4__f_g_input[0].gated_clk`` (x 118.0
 um), whose other five sinks see 21 to 31 ps. The driver's own edge is 21.4 ps,
 so the wire alone makes the slow edge, and no larger driver mends it.
+
+Slow clock pins (switch-eco-4 to switch-eco-6, switch-signoff-8)
+----------------------------------------------------------------
+
+The ECO stage first gave each register clock pin over 60 ps at SS a
+BUFx4 of its own beside it (switch-eco-4, 2 buffers). The hold repair that
+follows saw the new clock nets only as an estimate, and once routed and
+extracted the two registers' clocks came later than it assumed: -5.9 ps of
+hold at ``g_input[0].flit_q[85]/D``. A 10 ps hold margin for the round
+(switch-eco-5, 85 cells, 1,751 s) left them at -6.4 ps, so it was reverted.
+
+The ECO stage now moves such a pin to the nearest leaf of its own tree, whose
+latency the tree builder balanced with the old leaf's, and keeps the buffer
+only where no leaf is nearer (``flow/clock_slew.tcl``). Both registers moved
+from ``clknet_4_4__leaf_g_input[0].gated_clk`` (driver at x 118.0 um) to
+``clknet_4_8__leaf_g_input[0].gated_clk`` (x 86.3 um), with 6 cells added
+and 24 nets routed again (switch-eco-6: +0.6 ps setup, +3.3 ps hold on its
+own extraction). The views' LEF is again byte for byte the committed one.
+
+``signoff run signoff/mbx_switch.toml -j 8 --record`` (switch-signoff-8)
+ended SIGNOFF PASS with 27 checks passed, in 702 s::
+
+    PASS  slack        30 of 30 items passed, 77 s
+    PASS  clocks       10 of 10 items passed, 697 s
+    SIGNOFF PASS mbx_switch: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - switch-signoff-7
+     - switch-signoff-8
+   * - setup at SS
+     - +1.1 ps
+     - +0.9 ps (``g_credit[2].credit_valid_q``)
+   * - hold at FF
+     - +3.0 ps
+     - +3.8 ps
+   * - clock pin slew at TT
+     - 65.3 ps, 2 pins over 60 ps
+     - met
+   * - IR drop, VDD / VSS
+     - \-
+     - 0.22% / 0.27%
+   * - power
+     - 5.60 mW
+     - 5.59 mW
+
+The grant is not among the five worst setup endpoints at SS (the flow's
+final report reads +4.9 ps at ``in_ready[11]``). Utilization stays 32.3% of
+the core (3,050.9 of 9,442.9 um2), the listed floorplan miss. The mutants
+check passed with the survivors 25, 29 and 93 of the function record.

@@ -120,7 +120,10 @@ proc footprint {master} {
 
 # clock pins
 source $flow_dir/clock_slew.tcl
-puts "clock slew buffers: [buffer_slow_clock_pins 60]"
+puts "slow clock pins mended: [mend_slow_clock_pins 60]"
+foreach name $::clock_rewired_nets {
+  dict set rewired $name 1
+}
 
 # setup
 # Sizing and threshold swaps only, as in the partitions' ECO stage: a new buffer would need a row
