@@ -131,7 +131,7 @@ the partition views committed in `views/`), the partitions' floorplan and scan
 check and the four-state reset run. In a clean clone with an empty HOME it
 passed (SIGNOFF PARTIAL at every level, the switch's floorplan check OPEN on
 its listed utilization, the top's early run on the partition views) in
-855 s, beside the flow's runs, with no failing step on commit 2ce867a.
+721 s, with no failing step, on commit a7ac863.
 
 ## Tools
 
