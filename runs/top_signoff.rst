@@ -541,3 +541,16 @@ The equivalence and RTL checks, retried on the new netlist, fail again only
 on the six scan_in pins of banks 1 to 3, with the same message ('tool:'
 rows). The lvs check traced the GDS's metal to the cells' pins, as the kit
 has no LVS deck, and did not look inside the partitions.
+
+Partition scan inputs on their RTL nets
+---------------------------------------
+
+The six scan_in pins of banks 1 to 3 that equiv and rtl found off their RTL
+nets in every run above were moved there by the top's own scan stitching,
+which put the top's segment at the head of chains 1 to 3 and 5 to 7. That
+was the project's choice, not a fault of the command, so the two 'tool:'
+rows were wrong. The segments now follow the last partition scan_out of each
+chain (``flow/taimen_mbx/scan.tcl``), every partition input keeps its RTL
+net, and both rows are removed. No sign-off has run on a top built that way
+yet (top-eco-c stopped), so equiv and rtl at the top are unchecked on the
+current netlist.
