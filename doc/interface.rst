@@ -301,8 +301,8 @@ A message is presented as its words in positions 0 to n-1, with
 ``cons_word`` giving the position. The next message may follow at the next
 edge. With ``cons_ready`` held high a consume port delivers one word per cycle
 while one sender feeds it. When several senders feed one receiver, a word can
-come a cycle late, also inside a message, where a write goes ahead of the read
-(see the plan, section Macro port arbitration).
+come one or more cycles late, also inside a message, where a write goes ahead
+of the read (see the plan, section Macro port arbitration).
 
 The messages of one receiver are presented in the order in which they became
 complete in the bank. Messages from one sender to one receiver therefore

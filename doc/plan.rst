@@ -278,7 +278,9 @@ in the macro's write queue, which holds two entries of 128 data bits and an
 
 * A read that is issued uses the macro.
 * When the write queue is full, its head is written and the read waits one
-  cycle. The queue therefore never overflows and writes always progress.
+  cycle. A store enqueued in that cycle keeps the queue full, so the read can
+  wait again in the next cycle. The queue therefore never overflows and writes
+  always progress.
 * A read whose (macro, row) matches an entry still in that macro's queue is
   not issued in that cycle. The macro is then free and the queue drains.
 * When no read uses the macro, the queue writes its head.
@@ -350,8 +352,8 @@ stalls from that cycle on. The decision does not count the handshake of its
 own cycle, and the fourth entry makes up for it. The skid therefore does not
 itself limit the rate. With ``cons_ready`` held high the port delivers one word
 per cycle while one sender feeds the core. When several senders feed it, a
-read can wait a cycle under the rules of Macro port arbitration, also inside a
-message, and the port can then offer no word for a cycle. Read data goes
+read can wait one or more cycles under the rules of Macro port arbitration,
+also inside a message, and the port can then offer no word for as many cycles. Read data goes
 into a register in the bank before any other logic.
 
 ``cons_ready`` drives only the advance of the skid (the valid bit of the port
