@@ -435,7 +435,8 @@ puts "cells added $added, resized $resized, threshold swapped $swapped, moved $m
 # finds no access point for, on a net that was not changed (DRT-1231). The make rule lists such
 # pins in the build folder and runs the stage again, and their nets are routed again as well. The
 # committed list holds the pins that stopped an earlier ECO stage (u_bank1/cons_slot[27] in
-# top-eco-b), whose nets are routed again from the first attempt.
+# top-eco-b; a lane 11 SE pin and a lane 5 D pin in top-eco-d), whose nets are routed again
+# from the first attempt.
 foreach access_file [list $flow_dir/taimen_mbx/eco_access_pins.txt $build/6_eco_access_pins.txt] {
   if {![file exists $access_file]} {
     continue
