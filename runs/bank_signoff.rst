@@ -186,3 +186,19 @@ checks passed, record among them, and slack and electrical open on their
 listed rows, with the figures of bank-signoff-5: setup -27.837 ps, hold
 -1.443 ps, 57.909 mW, 43,610 cells after synthesis. The run stays in
 ``build/signoff/bank6`` for the top's levels check.
+
+Fifth rebuild (bank-route-10, bank-signoff-7)
+---------------------------------------------
+
+On the next new machine the bank was rebuilt from synthesis beside the
+switch and the top (``make -j4 taimen_mbx-route mbx_bank-final
+mbx_switch-final``). Routing took 4,053 s on eight threads (25.3 GB at its
+peak), the final stage read -27.2 ps setup and -1.7 ps hold with the flow's
+constraints, and ``make mbx_bank-views`` wrote four views byte for byte equal
+to those in ``views/``. ``signoff run signoff/mbx_bank.toml -j 3 --record``
+ended SIGNOFF OPEN in about 2,610 s with 26 checks passed and slack and
+electrical open on their listed rows, with the figures of bank-signoff-6
+(setup -27.837 ps, hold -1.443 ps, 54 slew pins at SS, 57.909 mW, IR drop
+0.43%, utilization 55.5%); ``runs/signoff.csv`` was left unchanged by the
+record. The run stays in ``build/signoff/mbx_bank`` for the top's levels
+check. The ECO stage was not run, for the reason given above (bank-eco-2).

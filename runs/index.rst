@@ -1443,6 +1443,51 @@ something.
      - \-
      - 26,212
      - 409.0 x 729.5
+   * - bank-route-10
+     - rebuild from synthesis on a new machine beside the switch and the top, route and final: routing 4,053 s, 25.3 GB; final views equal to the committed ones byte for byte
+     - -27.2
+     - -56
+     - -1.7
+     - 0
+     - 0
+     - 43,618
+     - 194.7 x 187.1
+   * - bank-signoff-7
+     - full sign-off of bank-route-10 (--record): SIGNOFF OPEN on slack and electrical, figures of bank-signoff-6; the run the top's levels check reads
+     - -27.8
+     - \-
+     - -1.4
+     - \-
+     - 0
+     - 43,618
+     - 194.7 x 187.1
+   * - switch-route-7
+     - rebuild from synthesis on a new machine beside the bank and the top: routing 2,195 s, 16.0 GB
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-eco-7
+     - ECO stage on switch-route-7 (first round 2,542 s, second 63 s), figures of switch-eco-6; final views equal to the committed ones byte for byte
+     - +0.6
+     - 0
+     - +3.3
+     - \-
+     - 0
+     - 12,219
+     - 138.8 x 74.5
+   * - switch-signoff-9
+     - full sign-off on switch-eco-7 (--record): SIGNOFF PASS, 27 checks passed; the run the top's levels check reads
+     - +0.9
+     - \-
+     - +3.8
+     - \-
+     - 0
+     - 12,219
+     - 138.8 x 74.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

@@ -326,3 +326,20 @@ The grant is not among the five worst setup endpoints at SS (the flow's
 final report reads +4.9 ps at ``in_ready[11]``). Utilization stays 32.3% of
 the core (3,050.9 of 9,442.9 um2), the listed floorplan miss. The mutants
 check passed with the survivors 25, 29 and 93 of the function record.
+
+Rebuild on a new machine (switch-route-7, switch-eco-7, switch-signoff-9)
+-------------------------------------------------------------------------
+
+The switch was rebuilt from synthesis beside the bank and the top. Routing
+took 2,195 s on eight threads (16.0 GB), the ECO stage's first round
+2,542 s and its second 63 s, and the final stage read +0.6 ps setup and
++3.3 ps hold, as switch-eco-6. ``make mbx_switch-views`` wrote four views
+byte for byte equal to those in ``views/``.
+``signoff run signoff/mbx_switch.toml -j 3 --record`` ended in about
+2,060 s with::
+
+    SIGNOFF PASS mbx_switch: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, record
+
+with the figures of switch-signoff-8 (+0.9 ps setup at SS, +3.8 ps hold at
+FF, IR drop 0.27%, 5.59 mW), and ``runs/signoff.csv`` unchanged. The run
+stays in ``build/signoff/mbx_switch`` for the top's levels check.
