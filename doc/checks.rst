@@ -166,6 +166,8 @@ corner is on two sides. At the top, utilization is the top's own standard
 cells, taps included, over the area of its placement rows. The rows are cut
 around the partitions, so the partitions stay out of both sides of the
 figure. The top has no utilization target, and the placed top reads 16.4%.
+Filler and decap cells are not counted at any level, so that a final
+database, in which they fill the rows, reads as its placed cells do.
 
 * SLVT share of each level's own standard cells, taps and fillers excluded.
 * Widths of the top's strips, each against the wires that cross it at half of
@@ -699,6 +701,71 @@ the top's at 785.1 ps, so bank 3 is 135 ps after bank 1; the worst boundary
 is into bank 3 (120.3 ps). At the fast corner the means are 488.9 to
 612.6 ps, and the boundary into bank 0 is the worst (125.8 ps).
 
+On the final netlists of the rebuild (flat-s9, clocks-s9, scan-s7, targets-s5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the rebuild on a new machine, ``make -j2 checks`` ran on the final
+databases, netlists and SPEF of all three levels (top-final-g, made from the
+routed database without the top's ECO stage, bank-route-10 and
+switch-eco-7) under ``CHECK_DIR=build/checks-final`` with
+``CHECK_CLOCKS=propagated``, beside the top's sign-off run. The final
+databases must not be rebuilt by that make, so it was given the flow
+variable of the final stage (``TOP_FINAL_DB=6_route_repair``) and ``-o`` on
+each level's final outputs and on the partitions' views. A first attempt
+without them started the top's ECO stage and was stopped before it wrote
+anything.
+
+Scan shift passed on all 12 chains (the top's eight of 6,659 to 6,201
+flops, each bank's two of 5,029, the switch's two of 1,630), and the
+four-state run passed with 599 core and 67 APB cycles. The targets run
+failed only on the switch's utilization (32.7%), the listed miss; its
+first run had counted the fillers of the final databases (91.6% and
+100.0%), which the floorplan check now leaves out.
+
+The flat sessions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Session
+     - Flat setup / hold (ps)
+     - Inside the partitions, setup (ps)
+     - The top's own paths, setup / hold (ps)
+   * - slow, ``func``
+     - -951.0 / -26.6
+     - bank 1 -951.0, bank 0 -273.9, bank 3 -190.3, switch -2.9
+     - -553.7 / -26.6
+   * - slow, ``shift``
+     - +467.4 / -11.1
+     - +5,054.3 or more
+     - +467.4 / -325.2 alone
+   * - fast, ``func``
+     - -655.2 / -92.2
+     - bank 1 -655.2, the others +25.1 or more
+     - -303.4 / -69.5 alone
+   * - fast, ``shift``
+     - +550.4 / -92.2
+     - +5,319.1 or more
+     - +550.4 / -346.0 alone
+
+The worst flat path is again a hop from the top's ``scan_in`` ports into a
+scan flop inside a bank (``scan_in[5]`` into bank 1), which the top's cut
+does not name. The worst hold is at bank 0's ``cons_ready[1]`` input
+(-92.2 ps at the fast corner), the miss that ``runs/top_route.rst`` traces to
+the bank's own hold time at that pin. The top's ECO stage, whose repairs
+reached -190.4 ps before routing (top-eco-d), has not run on this database.
+All four flat sessions fail.
+
+The clock report fails 9 of 10 boundaries at the slow corner and 6 at the
+fast one. At the slow corner the banks' boundary registers arrive at 873.8
+(bank 3), 935.8 (bank 1), 976.6 (bank 2) and 999.4 ps (bank 0), the
+switch's at 970.4 ps and the top's at 939.5 ps, so the boundary from the
+switch into bank 3 reads 98.0 ps. At the fast corner the boundary into
+bank 0 is the worst (106.4 ps). The branch balance of the ECO stage, which
+sets the partitions' delay chains on the extraction, has not run on this
+database.
+
 Planted faults
 --------------
 
@@ -759,7 +826,7 @@ Not covered
   bench's resets in mid-traffic.
 * The latency rows rest on the bench's own classification of late messages.
 * Flat timing has run on the final netlists in all sixteen sessions
-  (flat-s5), and the clock report on the top's tree with its placement
+  (flat-s5 to flat-s9), and the clock report on the top's tree with its placement
   estimate against the final partitions (clocks-s5).
 * The clock fault sets the switch's clock latency by constraint. With
   propagated clocks that latency replaces the tree's arrival at the switch's

@@ -74,10 +74,14 @@ if {[llength $outline] > 1 && [lindex $outline 0] eq [lindex $outline end]} {
 }
 
 # utilization of cells and macros over the core
+# Filler and decap cells only take up the space that is left after routing, so they are not counted.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -1488,6 +1488,33 @@ something.
      - 0
      - 12,219
      - 138.8 x 74.5
+   * - top-route-l
+     - rebuild from synthesis on a new machine (placement, tree and global route repeat top-place-s, top-cts-t and top-gr-z), detailed route 10,585 s beside both partitions, 26.4 GB: 22,810 markers after the first pass, 53 after the 30th at bank 2's west edge
+     - \-
+     - \-
+     - \-
+     - \-
+     - 53
+     - 26,212
+     - 409.0 x 729.5
+   * - top-final-g
+     - final stage on top-route-l's routed database without the ECO stage (TOP_FINAL_DB=6_route_repair), 706 s; figures on its extraction
+     - -513.0
+     - -52,624
+     - -78.5
+     - \-
+     - 53
+     - 26,212
+     - 409.0 x 729.5
+   * - top-signoff-7
+     - full sign-off on top-final-g (--record): equiv and rtl pass with every partition input; routing and lvs fail on the router's markers; slack, electrical, ir and clocks open
+     - -512.8
+     - \-
+     - -78.5
+     - \-
+     - 53
+     - 26,212
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

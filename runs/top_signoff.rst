@@ -554,3 +554,73 @@ chain (``flow/taimen_mbx/scan.tcl``), every partition input keeps its RTL
 net, and both rows are removed. No sign-off has run on a top built that way
 yet (top-eco-c stopped), so equiv and rtl at the top are unchecked on the
 current netlist.
+
+Sign-off of the current RTL (top-signoff-7)
+-------------------------------------------
+
+``signoff run signoff/taimen_mbx.toml -j 12 --record`` ran on top-final-g,
+the final stage of top-route-l on the routed database without the ECO stage,
+with the partitions' final GDS of bank-route-10 and switch-eco-7 and the
+views in ``views/`` (byte for byte those of the rebuild), beside the
+project's own checks. With the scan segments at the chain tails every
+partition input keeps its RTL net, and both checks now pass on the whole
+netlist::
+
+    PASS  equiv        6 of 6 items passed, 123 s
+            note: compared only with scan_en = 0, scan_mode = 0
+    PASS  rtl          6 of 6 items passed, 398 s
+
+Lock, size, placement, design, structure, crossings (7 items), grid, bench
+(16 items), coverage, gate simulation (24 items), macros, power,
+parasitics, corners, mutants, exceptions, constraints and sdc passed as
+well. What failed, against top-signoff-6p on the earlier RTL and layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-6p (top-final-f, after the ECO stage)
+     - top-signoff-7 (top-final-g, no ECO stage)
+   * - setup SS / TT / FF, func (ps)
+     - -86.7 / -9.1 / met
+     - -512.8 / -376.4 / -292.4
+   * - setup endpoints over at SS
+     - 133
+     - 486
+   * - output setup at SS (ps)
+     - -10.3
+     - -192.3 (``inj_credit[59]``, 11 outputs)
+   * - hold SS / FF, func (ps)
+     - met / met
+     - -33.8 / -78.5
+   * - output hold at FF (ps)
+     - met
+     - -42.5 (``cons_data[1546]``, 181 outputs)
+   * - slew pins over at SS
+     - 1,445
+     - 2,015
+   * - clock pin slew at TT
+     - 64.7 ps at 6 pins
+     - 122.4 ps at 119 pins
+   * - IR drop VDD / VSS
+     - 2.00% / 2.42%
+     - 1.53% / 2.42%
+   * - routing, lvs
+     - pass, pass
+     - 53 router markers, 1 short group
+
+Lines of the report::
+
+    fail setup/func/SS: -0.51281 ns (at least 0), inj_data[1946] to gen_lane[15].u_lane/g_entry[0].store_q[41]$_DFF_P_/D; 486 of 10220 endpoints miss, by 45.51 ns in all
+    fail output_setup/func/SS: -0.19229 ns (at least 0), gen_lane[14].u_lane/inj_credit_q[3]$_SDFF_PN0_/QN to inj_credit[59]; 11 of 2395 endpoints miss, by 0.7331 ns in all
+    fail hold/func/FF: -0.078479 ns (at least 0), cons_ready[1] to u_bank0/cons_ready[1]; 141 of 17222 endpoints miss, by 0.9972 ns in all
+    fail output_hold/func/FF: -0.042458 ns (at least 0), u_bank3/cons_data[10] to cons_data[1546]; 181 of 2395 endpoints miss, by 4.867 ns in all
+    fail rules/Short/M6: 46 in .../routing/violations.txt: VDD and net10313 at 21.197 205.008 um, VDD and net10332 at 22.413 238.352 um, ...
+    fail shorts: 1 shorts: VDD to VSS to net10313 to net10332
+
+The slack, slew, clock slew and boundary misses are those that the ECO
+stage is for (branch balance, channel repeaters, sizing, driver upsizing
+and hold repair, top-eco-d), and the routing and lvs failures are the
+router's 53 markers at bank 2's west edge, whose nets the ECO stage routes
+again. Neither is in ``signoff/pending`` for this run, so the run's verdict
+is FAIL; both now have rows there with these figures.

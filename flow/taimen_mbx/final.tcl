@@ -1,6 +1,6 @@
 source [file dirname [file normalize [info script]]]/setup.tcl
 set ::clock_tree_built 1
-read_checkpoint $build/6_eco.odb
+read_checkpoint $build/$::env(FINAL_DB).odb
 
 set block [ord::get_db_block]
 

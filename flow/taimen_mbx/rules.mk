@@ -22,7 +22,10 @@ ROUTE_REPAIR_ITERATIONS ?= none
 top_route_repair_inputs := build/taimen_mbx/6_route.odb $(settings_taimen_mbx) flow/taimen_mbx/route_repair.tcl
 top_eco_inputs := build/taimen_mbx/6_route_repair.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/eco.tcl flow/taimen_mbx/clock.tcl flow/taimen_mbx/eco_access_pins.txt flow/clock_slew.tcl \
   flow/taimen_mbx/obstacles.tcl
-top_final_inputs := build/taimen_mbx/6_eco.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/final.tcl \
+# The final stage starts from the ECO stage's database. TOP_FINAL_DB = 6_route_repair takes the
+# routed database as it is, for a sign-off run on a layout whose ECO stage has not run.
+TOP_FINAL_DB ?= 6_eco
+top_final_inputs := build/taimen_mbx/$(TOP_FINAL_DB).odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/final.tcl \
   $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/7_final.gds)
 
 .PHONY: taimen_mbx taimen_mbx-synth taimen_mbx-floorplan taimen_mbx-pdn taimen_mbx-place \
@@ -148,7 +151,7 @@ build/taimen_mbx/7_final.inputs: $(top_final_inputs) FORCE
 
 build/taimen_mbx/7_final.odb build/taimen_mbx/7_final.def build/taimen_mbx/7_final.v build/taimen_mbx/7_final.spef \
   build/taimen_mbx/7_final.gds build/taimen_mbx/7_final.png &: build/taimen_mbx/7_final.inputs
-	$(env_taimen_mbx) $(call run,taimen_mbx,final) openroad -no_init -exit flow/taimen_mbx/final.tcl \
+	$(env_taimen_mbx) FINAL_DB=$(TOP_FINAL_DB) $(call run,taimen_mbx,final) openroad -no_init -exit flow/taimen_mbx/final.tcl \
 	  > build/taimen_mbx/7_final.log 2>&1 || { tail -20 build/taimen_mbx/7_final.log; exit 1; }
 	@$(call unmatched,build/taimen_mbx/7_final.log)
 
