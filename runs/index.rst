@@ -1507,10 +1507,10 @@ something.
      - 26,212
      - 409.0 x 729.5
    * - top-signoff-7
-     - full sign-off on top-final-g (--record): equiv and rtl pass with every partition input; routing and lvs fail on the router's markers; slack, electrical, ir and clocks open
+     - full sign-off on top-final-g (--record): SIGNOFF FAIL, 22 passed; equiv and rtl pass with every partition input; routing and lvs fail on the router's markers, drc on a pending row with nothing under it; slack, electrical, ir, clocks and levels open
      - -512.8
      - \-
-     - -78.5
+     - -97.7
      - \-
      - 53
      - 26,212

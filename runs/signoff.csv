@@ -35,16 +35,16 @@ taimen_mbx,bench_cycles,3795
 taimen_mbx,bench_stores_per_cycle,4
 taimen_mbx,bench_workload_end_ns,1897.5
 taimen_mbx,bench_workload_start_ns,486.3
-taimen_mbx,cell_area_um2,8450.19
+taimen_mbx,cell_area_um2,8538.08
 taimen_mbx,core_area_um2,295924
 taimen_mbx,die_area_um2,298379
 taimen_mbx,excepted_endpoints,7247
 taimen_mbx,exceptions,12
-taimen_mbx,hold_slack_ns,-0.092893
+taimen_mbx,hold_slack_ns,-0.09768
 taimen_mbx,max_delays_ns,1.176
 taimen_mbx,period_ns,1.176
-taimen_mbx,power_mw,273.004
-taimen_mbx,setup_slack_ns,-0.150214
-taimen_mbx,synth_cells,26236
+taimen_mbx,power_mw,273.533
+taimen_mbx,setup_slack_ns,-0.512806
+taimen_mbx,synth_cells,26207
 taimen_mbx,timed_endpoints,32281
-taimen_mbx,wire_length_um,1.87066e+06
+taimen_mbx,wire_length_um,1.88501e+06

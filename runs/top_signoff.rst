@@ -615,6 +615,8 @@ Lines of the report::
     fail output_setup/func/SS: -0.19229 ns (at least 0), gen_lane[14].u_lane/inj_credit_q[3]$_SDFF_PN0_/QN to inj_credit[59]; 11 of 2395 endpoints miss, by 0.7331 ns in all
     fail hold/func/FF: -0.078479 ns (at least 0), cons_ready[1] to u_bank0/cons_ready[1]; 141 of 17222 endpoints miss, by 0.9972 ns in all
     fail output_hold/func/FF: -0.042458 ns (at least 0), u_bank3/cons_data[10] to cons_data[1546]; 181 of 2395 endpoints miss, by 4.867 ns in all
+    fail hold/shift/FF: -0.09768 ns (at least 0), u_apb/pslverr$_DFF_P_/QN to gen_lane[14].u_lane/g_entry[0].store_q[128]$_DFF_P_/SI; 164 of 17261 endpoints miss, by 1.333 ns in all
+    fail output_hold/shift/FF: -0.07751 ns (at least 0), u_apb/prdata[0]$_SDFFCE_PN0P_/QN to apb_prdata[0]; 193 of 2403 endpoints miss, by 5.944 ns in all
     fail rules/Short/M6: 46 in .../routing/violations.txt: VDD and net10313 at 21.197 205.008 um, VDD and net10332 at 22.413 238.352 um, ...
     fail shorts: 1 shorts: VDD to VSS to net10313 to net10332
 
@@ -622,5 +624,15 @@ The slack, slew, clock slew and boundary misses are those that the ECO
 stage is for (branch balance, channel repeaters, sizing, driver upsizing
 and hold repair, top-eco-d), and the routing and lvs failures are the
 router's 53 markers at bank 2's west edge, whose nets the ECO stage routes
-again. Neither is in ``signoff/pending`` for this run, so the run's verdict
-is FAIL; both now have rows there with these figures.
+again. The shift-mode hold misses are scan hops out of the APB block, which
+the tree stage's shift repair had met before routing. The deck ran on 599
+of the die's 2,993 windows (4,413 s) and found nothing outside the stock
+blocks' rules, so drc failed only because the pending row of top-signoff-3
+(M6.AUX.3) no longer had anything under it; that row is removed. The levels
+check read bank-signoff-7 as OPEN. The run ended::
+
+    SIGNOFF FAIL taimen_mbx (not signed off): 22 passed; failed: routing, drc, lvs; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, record
+
+Routing and lvs were not in ``signoff/pending`` for this run, which made
+the verdict FAIL; both now have rows there with these figures, and the
+slack row carries the shift-mode misses.

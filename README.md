@@ -26,9 +26,11 @@ markers at bank 2's west edge), and its final stage ran on the routed
 database without the ECO stage (top-final-g,
 `make taimen_mbx-final TOP_FINAL_DB=6_route_repair`), since the stage's
 detailed route did not finish in the time of its runs. The top's full
-sign-off on it (top-signoff-7) passes equivalence and the RTL check with
-every partition input compared, and fails on the router's shorts (lvs)
-and on the open slack, slew, IR-drop and clock rows. The work on the top's
+sign-off on it (top-signoff-7) ends SIGNOFF FAIL: it passes equivalence
+and the RTL check with every partition input compared and finds no DRC
+marker outside the stock blocks' rules, and fails on the router's markers
+(routing and lvs), with slack, slew, IR drop, clock slew and the bank's
+level open on their listed rows. The work on the top's
 route is in `runs/top_route.rst` and the sign-off in `runs/top_signoff.rst`.
 
 ## Targets and results
@@ -46,7 +48,7 @@ uncertainties; before the clock tree the clock is ideal.
 | Bank at 1.176 ns | met after routing | full sign-off without the ECO stage: -27.8 ps setup at SS (4 endpoints at the input clock gate's enable), -1.4 ps hold at FF (2 endpoints); routing 0 violations, DRC, LVS, grid, IR, power, equivalence and the RTL check pass; 54 slew misses; SIGNOFF OPEN with slack and electrical listed | bank-signoff-3, bank-signoff-7 |
 | Switch at 1.176 ns | met after routing | full sign-off after the ECO stage: +0.9 ps setup at SS, the grant budget of 676 ps met, +3.8 ps hold at FF; routing, DRC, LVS, grid, IR, clocks and electrical pass; SIGNOFF PASS | switch-signoff-7, switch-signoff-9 |
 | Top level at 1.176 ns | met after routing; -60 ps at placement | current RTL: -627.0 ps at placement, +3.2 ps after the tree stage, -223.1 ps at global route, -513.0 ps on the extracted route; full sign-off on the routed database without the ECO stage: -512.8 / -376.4 / -292.4 ps at SS / TT / FF into lane 15's entry registers, output setup -192.3 ps on `inj_credit[59]`; the ECO stage's repairs reached -190.4 ps before its route (top-eco-d), which has not finished | top-place-s, top-cts-t, top-route-l, top-eco-d, top-signoff-7 |
-| Hold, SS and FF | met | switch +3.8 ps at FF; bank -1.4 ps at FF (2 endpoints); top without the ECO stage -78.5 ps at FF into bank 0's `cons_ready[1]` (141 endpoints), -33.8 ps at SS on `inj_data[453]`, output hold -42.5 ps at FF on `cons_data[1546]`; the ECO stage's hold repair reached -44.1 ps before its route, and the rest at `cons_ready` conflicts with setup at SS | switch-signoff-9, bank-signoff-7, top-signoff-7, top-eco-d |
+| Hold, SS and FF | met | switch +3.8 ps at FF; bank -1.4 ps at FF (2 endpoints); top without the ECO stage -78.5 ps at FF into bank 0's `cons_ready[1]` (141 endpoints), -33.8 ps at SS on `inj_data[453]`, output hold -42.5 ps at FF on `cons_data[1546]`, shift hold -97.7 ps at FF on the scan hop out of the APB block; the ECO stage's hold repair reached -44.1 ps before its route, and the rest at `cons_ready` conflicts with setup at SS | switch-signoff-9, bank-signoff-7, top-signoff-7, top-eco-d |
 | Clock balance across partition boundaries | within 30 ps | on the final SPEF of all three levels (top without the ECO stage's branch balance) 9 of 10 boundaries over 30 ps at SS, worst 98.0 ps from the switch into bank 3 (bank 3's boundary registers at 873.8 ps, the switch's at 970.4 ps), 6 at FF (106.4 ps into bank 0); a listed miss | clocks-s9 |
 | Port budgets (470/590/470/530 ps, APB 4.0 ns) | met at sign-off | input setup -512.8 ps (lane 15), output setup -192.3 ps (11 of 2,395 outputs at SS), output hold -42.5 ps at FF (181 outputs); port skew passes; clock pin slew 122.4 ps at TT at 119 pins | top-signoff-7 |
 | SLVT share | at most 28% of cells | bank 0.6%, switch 3.5%, top 1.2% of the final cells | targets-s5 |
@@ -89,7 +91,8 @@ its final stage ran on the routed database without the ECO stage
 (top-final-g). Its full sign-off (top-signoff-7, `runs/top_signoff.rst`)
 passes equivalence (6 items) and the RTL check (6 items) with every
 partition input compared, crossings, the bench, coverage, mutants, gate
-simulation, macros, grid, power and constraints, and fails on the router's
+simulation, macros, grid, power and constraints, finds no DRC marker
+outside the stock blocks' rules, and ends SIGNOFF FAIL on the router's
 markers (routing and lvs) besides its listed rows. The project's checks on
 the final netlists (`doc/checks.rst`) pass scan shift on all 12 chains
 (scan-s7), the four-state run and the targets but the switch's utilization
@@ -142,7 +145,8 @@ the partition views committed in `views/`), the partitions' floorplan and scan
 check and the four-state reset run. In a clean clone with an empty HOME it
 passed (SIGNOFF PARTIAL at every level, the switch's floorplan check OPEN on
 its listed utilization, the top's early run on the partition views) in
-721 s, with no failing step, on commit a7ac863.
+1,402 s at low priority beside the top's DRC run, with no failing step, on
+commit aaddbb0.
 
 ## Tools
 
