@@ -5,9 +5,11 @@ views_taimen_mbx := $(foreach partition,$(TOP_PARTITIONS),$(addprefix build/$(pa
 settings_taimen_mbx := $(common) flow/taimen_mbx/setup.tcl flow/sdc/taimen_mbx.sdc
 env_taimen_mbx := LEVEL=taimen_mbx QT_QPA_PLATFORM=offscreen
 
-# The partitions' views give their ports once they exist. Before that, synthesis elaborates
-# and empties the partitions itself, so the top's netlist does not wait for them.
-top_synth_inputs := $(rtl_taimen_mbx) flow/platform.tcl flow/taimen_mbx/synth.tcl
+# Synthesis takes the partitions' ports from their committed slow views in views/, an input of
+# the stage like the RTL, so that its netlist is the same in a clean checkout and in a build
+# whose partitions are routed, and the top's netlist does not wait for the partitions' flows.
+top_synth_views := $(foreach partition,$(TOP_PARTITIONS),views/$(partition)/$(partition)_slow.lib)
+top_synth_inputs := $(rtl_taimen_mbx) $(top_synth_views) flow/platform.tcl flow/taimen_mbx/synth.tcl
 top_floorplan_inputs := build/taimen_mbx/1_synth.v $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/floorplan.tcl
 top_pdn_inputs := build/taimen_mbx/2_floorplan.odb $(settings_taimen_mbx) flow/taimen_mbx/pdn.tcl
 top_place_inputs := build/taimen_mbx/3_pdn.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/place.tcl \
@@ -52,7 +54,7 @@ build/taimen_mbx/1_synth.inputs: $(top_synth_inputs) FORCE
 
 build/taimen_mbx/1_synth.v: build/taimen_mbx/1_synth.inputs
 	BUILD=build/taimen_mbx PERIOD=$(PERIOD) RTL="$(rtl_taimen_mbx)" \
-	  PARTITION_LIBS="$(wildcard $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/views/$(partition)_slow.lib))" \
+	  PARTITION_LIBS="$(top_synth_views)" \
 	  $(call run,taimen_mbx,synth) yosys -q -l build/taimen_mbx/1_synth.log -c flow/taimen_mbx/synth.tcl > /dev/null
 	@grep -m1 " taimen_mbx$$" build/taimen_mbx/1_synth.stat
 

@@ -15,19 +15,20 @@ foreach file [concat [cell_libs SS L] $macro_libs] {
 }
 
 # partitions as black boxes
-# Their placed views give the port lists once they exist. Before that each partition is
-# elaborated from its own RTL and emptied, which gives the same ports. The top is then read
-# without the partitions' files, so that slang binds their instances to the black boxes.
+# The partitions' committed timing views give their port lists, and synthesis reads no other
+# source for them: the netlist then depends only on committed files, whatever the state of
+# build/. The top is read without the partitions' files, so that slang binds their instances to
+# the black boxes.
 set partitions {mbx_bank mbx_switch}
 set views [string trim $::env(PARTITION_LIBS)]
-foreach file $views {
-  read_liberty -lib $file
+if {[llength $views] != [llength $partitions]} {
+  error "synthesis needs one timing view per partition, got: $views"
 }
-if {![llength $views]} {
-  foreach partition $partitions {
-    read_slang --top $partition {*}$::env(RTL)
+foreach file $views {
+  if {![file exists $file]} {
+    error "missing partition view $file"
   }
-  blackbox {*}$partitions
+  read_liberty -lib $file
 }
 
 set top_files {}
