@@ -729,7 +729,10 @@ document (doc/floorplan.rst). The stages after placement are as follows.
 
 The top reads each partition through the views in ``build/LEVEL/views/``,
 an abstract and a timing model per corner (slow, typical and fast), whose make
-rules are those of the partitions' final views above. Until the partitions
+rules are those of the partitions' final views above. The top's synthesis
+alone reads the partitions' committed slow views in ``views/`` instead, for
+their ports: they are inputs of the stage, so that its netlist is the same in
+a clean checkout and in a build whose partitions are routed. Until the partitions
 are routed, the views are written by ``flow/taimen_mbx/partition_views.tcl``
 from the partition's clock tree database (``5_cts.odb``, ``CLOCK_TREE=1``),
 with the clock propagated through the partition's tree, so that the top sees

@@ -151,13 +151,13 @@ Open items of the sign-off command and of the floorplan check stand in
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
 checks of every level with coverage and mutants, places both partitions and
-synthesizes the top, then runs the early sign-off of every level (the top's on
-the partition views committed in `views/`), the partitions' floorplan and scan
-check and the four-state reset run. In a clean clone with an empty HOME it
-passed (SIGNOFF PARTIAL at every level, the switch's floorplan check OPEN on
-its listed utilization, the top's early run on the partition views) in
-1,078 s at low priority beside the top's ECO stage, with no failing step, on
-commit 1d886db.
+synthesizes the top (its partitions' ports from the views committed in
+`views/`), then runs the early sign-off of every level (the top's on those
+views), the partitions' floorplan and scan check and the four-state reset run.
+In a clean clone with an empty HOME it passed (SIGNOFF PARTIAL at every level,
+the switch's floorplan check OPEN on its listed utilization, the top's netlist
+26,212 cells) in 1,501 s at low priority beside a full rebuild, with no failing
+step, on commit 17b119b.
 
 ## Tools
 

@@ -1,7 +1,7 @@
 # Partition views
 
 The abstracts and timing models of `mbx_bank` and `mbx_switch` that the top
-level's sign-off configuration and CI read. They are generated files, one
+level's synthesis (for their ports), its sign-off configuration and CI read. They are generated files, one
 OpenROAD session per corner, with the constraints read without
 `set_driving_cell`.
 
