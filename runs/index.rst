@@ -1542,6 +1542,33 @@ something.
      - 109
      - 26,212
      - 409.0 x 729.5
+   * - synth-probe-1
+     - the top's synthesis of da051fb's RTL with and without the partitions' views in the build folder: 26,212 and 26,228 cells, different lane and APB netlists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,212
+     - \-
+   * - top-route-m
+     - rebuild from an empty build folder at 17b119b beside both partitions: placement, tree and global route repeat top-place-s, top-cts-t and top-gr-z; detailed route 27,082 markers after pass 1, 2,845 after pass 2
+     - -223.1
+     - -31,128
+     - -33.0
+     - 6,236
+     - \-
+     - 26,212
+     - 409.0 x 729.5
+   * - switch-signoff-10
+     - full sign-off of the switch rebuilt beside top-route-m (views byte for byte equal to the committed ones): SIGNOFF PASS, 28 passed, record within its bounds
+     - +0.9
+     - \-
+     - +3.8
+     - \-
+     - \-
+     - 12,219
+     - 138.8 x 74.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off
