@@ -1552,7 +1552,7 @@ something.
      - 26,212
      - \-
    * - top-route-m
-     - rebuild from an empty build folder at 17b119b beside both partitions: placement, tree and global route repeat top-place-s, top-cts-t and top-gr-z; detailed route 27,082 markers after pass 1, 2,845 after pass 2
+     - rebuild from an empty build folder at 17b119b beside both partitions: placement, tree and global route repeat top-place-s, top-cts-t and top-gr-z; detailed route 27,082 markers after pass 1, 2,845 after pass 2, 311 after pass 6, unfinished at the session's end
      - -223.1
      - -31,128
      - -33.0
@@ -1569,6 +1569,15 @@ something.
      - \-
      - 12,219
      - 138.8 x 74.5
+   * - bank-signoff-8
+     - full sign-off of the bank rebuilt beside top-route-m (views byte for byte equal to the committed ones): SIGNOFF OPEN, 27 passed, slack and electrical open on their rows, record within its bounds
+     - -27.8
+     - \-
+     - -1.4
+     - \-
+     - 0
+     - 43,618
+     - 194.7 x 187.1
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off
