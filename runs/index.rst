@@ -1552,12 +1552,12 @@ something.
      - 26,212
      - \-
    * - top-route-m
-     - rebuild from an empty build folder at 17b119b beside both partitions: placement, tree and global route repeat top-place-s, top-cts-t and top-gr-z; detailed route 27,082 markers after pass 1, 2,845 after pass 2, 311 after pass 6, unfinished at the session's end
+     - rebuild from an empty build folder at 17b119b beside both partitions: placement, tree and global route repeat top-place-s, top-cts-t and top-gr-z; detailed route run again from its global route database alone at ten threads, 27,082 markers after pass 1, 2,845 after pass 2, 311 after pass 6 and 53 after its 31st pass as top-route-l (1,885,006 um, 13,713 s)
      - -223.1
      - -31,128
      - -33.0
      - 6,236
-     - \-
+     - 53
      - 26,212
      - 409.0 x 729.5
    * - switch-signoff-10
@@ -1578,6 +1578,15 @@ something.
      - 0
      - 43,618
      - 194.7 x 187.1
+   * - top-final-i
+     - final stage on top-route-m's routed database (TOP_FINAL_DB=6_route_repair), 683 s; figures on its extraction equal to top-final-g's, picture and supply point list byte for byte equal to the committed ones
+     - -513.0
+     - -52,624
+     - -78.5
+     - \-
+     - 53
+     - 26,212
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

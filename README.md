@@ -103,16 +103,16 @@ the final netlists (`doc/checks.rst`) pass scan shift on all 12 chains
 The top's synthesis takes the partitions' ports from the views committed in
 `views/`, as the build of top-route-l and top-final-g did. A rebuild from an
 empty build folder at commit 17b119b (top-route-m, `runs/top_route.rst`)
-repeats the recorded placement, tree and global route figures and the
-detailed route's first pass; its detailed route, the final stage and the
-top's sign-off have not yet run to their end, so a clean checkout's
-`make signoff` repeating top-signoff-7 is not yet shown.
+repeats the recorded placement, tree and global route figures, the
+detailed route's 53 markers and the final stage's figures, picture and
+supply points of top-final-g (top-final-i); the top's sign-off on it has
+not yet run to its end, so a clean checkout's `make signoff` repeating
+top-signoff-7 is not yet shown.
 
 Open:
 
-- The top's sign-off from a clean checkout: top-route-m's detailed route,
-  final stage and sign-off, to be compared with top-final-g and
-  top-signoff-7.
+- The top's sign-off from a clean checkout: the sign-off of top-final-i,
+  to be compared with top-signoff-7.
 - The top's routing and LVS: 53 router markers and one VDD-VSS short at
   bank 2's west edge, where nets running up the bank's free strip jog onto
   its supply pin rows. Blocking the strip (top-route-f, top-route-g) and
