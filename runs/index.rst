@@ -1587,6 +1587,15 @@ something.
      - 53
      - 26,212
      - 409.0 x 729.5
+   * - top-signoff-8
+     - full sign-off on top-final-i, the top rebuilt from an empty build folder (no --record): SIGNOFF OPEN, 24 passed; drc and record pass (setup -0.51281 ns, hold -0.09768 ns, 1.885e6 um); routing, lvs, slack, electrical, ir, clocks and levels open on their rows
+     - -512.8
+     - \-
+     - -78.5
+     - \-
+     - 53
+     - 26,212
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

@@ -636,3 +636,25 @@ check read bank-signoff-7 as OPEN. The run ended::
 Routing and lvs were not in ``signoff/pending`` for this run, which made
 the verdict FAIL; both now have rows there with these figures, and the
 slack row carries the shift-mode misses.
+
+top-signoff-8: the top from an empty build folder
+-------------------------------------------------
+
+``signoff run signoff/taimen_mbx.toml -j 12``, without ``--record`` as
+``make signoff`` runs it, on top-final-i: the top rebuilt from an empty build
+folder at commit 17b119b (top-route-m, ``runs/top_route.rst``), with the
+rebuilt partitions of bank-signoff-8 and switch-signoff-10. Every figure of
+top-signoff-7 came back: setup -512.8 ps at SS, hold -78.5 ps at FF, 2,015
+slew pins at SS, IR drop 1.53% / 2.42%, clock slew 122.4 ps at 119 pins, the
+53 router markers and the one VDD-VSS short, each on its listed row. The
+deck ran on the same 599 windows in 4,954 s and found no marker outside the
+stock blocks' rules, so neither M6.AUX.3 nor V6.S.1-2-3 appeared. The record
+check passed all 19 items::
+
+    figures: ... synth_cells=26207 ... wire_length_um=1.885e+06 power_mw=273.53 period_ns=1.176 setup_slack_ns=-0.51281 hold_slack_ns=-0.09768 ...
+    PASS  drc          3 of 3 items passed, 4954 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN taimen_mbx (not signed off): 24 passed; open: routing, ir, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt
+
+The verdict is OPEN: every miss is on a listed row, and none of the top's
+checks fails outside them. The top is not signed off.

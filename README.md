@@ -27,11 +27,13 @@ database (top-eco-f), with the supply pin rows at the banks' free edges
 blocked, and left a worse layout: 109 router markers and -736.3 ps of setup
 on its extraction (top-final-h). The hand-off layout is therefore the final
 stage on the routed database (top-final-g, the default of
-`make taimen_mbx-final`). The top's full sign-off on it (top-signoff-7)
-ends SIGNOFF FAIL: it passes equivalence and the RTL check with every
-partition input compared and finds no DRC marker outside the stock blocks'
-rules, and fails on the router's markers (routing and lvs), with slack,
-slew, IR drop, clock slew and the bank's level open on their listed rows.
+`make taimen_mbx-final`). The top's full sign-off on it, run again on the
+same layout rebuilt from an empty build folder (top-signoff-8), ends
+SIGNOFF OPEN, not signed off: it passes equivalence and the RTL check with
+every partition input compared, finds no DRC marker outside the stock
+blocks' rules and repeats the record, with the router's markers (routing
+and lvs), slack, slew, IR drop, clock slew and the bank's level open on
+their listed rows.
 The work on the top's route is in `runs/top_route.rst` and the sign-off in `runs/top_signoff.rst`.
 
 ## Targets and results
@@ -93,8 +95,9 @@ layout. Its full sign-off (top-signoff-7, `runs/top_signoff.rst`)
 passes equivalence (6 items) and the RTL check (6 items) with every
 partition input compared, crossings, the bench, coverage, mutants, gate
 simulation, macros, grid, power and constraints, finds no DRC marker
-outside the stock blocks' rules, and ends SIGNOFF FAIL on the router's
-markers (routing and lvs) besides its listed rows. The project's checks on
+outside the stock blocks' rules; the router's markers (routing and lvs) and
+the other misses are on listed rows, and the run from an empty build folder
+(top-signoff-8) ends SIGNOFF OPEN. The project's checks on
 the final netlists (`doc/checks.rst`) pass scan shift on all 12 chains
 (scan-s7), the four-state run and the targets but the switch's utilization
 (targets-s5), and fail flat timing (flat-s9) and the clock report
@@ -105,14 +108,12 @@ The top's synthesis takes the partitions' ports from the views committed in
 empty build folder at commit 17b119b (top-route-m, `runs/top_route.rst`)
 repeats the recorded placement, tree and global route figures, the
 detailed route's 53 markers and the final stage's figures, picture and
-supply points of top-final-g (top-final-i); the top's sign-off on it has
-not yet run to its end, so a clean checkout's `make signoff` repeating
-top-signoff-7 is not yet shown.
+supply points of top-final-g (top-final-i), and the top's sign-off on it
+(top-signoff-8) passes its record check and its DRC deck and ends SIGNOFF
+OPEN on the listed rows.
 
 Open:
 
-- The top's sign-off from a clean checkout: the sign-off of top-final-i,
-  to be compared with top-signoff-7.
 - The top's routing and LVS: 53 router markers and one VDD-VSS short at
   bank 2's west edge, where nets running up the bank's free strip jog onto
   its supply pin rows. Blocking the strip (top-route-f, top-route-g) and
