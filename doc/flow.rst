@@ -822,14 +822,37 @@ and with M2 to M6 blocked there the router ran 292 of their wires into the
 blockage (top-route-f), with M6 alone blocked 66 (top-route-g), while free
 edges left 10 markers on the banks' supply pins (top-route-e).
 
+The global router gives M7 over a partition about a third of its tracks, so
+it sends many nets that cross a bank round the bank's free west edge, along
+the channel or across band N on M2 to M5, while detailed routing fills less
+than a third of M7 there. On bank 2's free west edge such a net changed
+between M5 in the strip and M7 over the bank's edge with M6 jogs, and a jog
+on a row of the bank's supply pins shorted the pin (46 of the 53 markers of
+top-route-m, and one VDD-VSS short in LVS). Before detailed routing the
+routing stage therefore replaces the guides of every two-pin signal net that
+crosses a bank within its width and whose guides run more than 1.2 times
+the distance between its pins (``crossings.tcl``, 371 nets in top-route-n).
+The new guides rise to M7 at the pin in the narrower region (the north strip
+or the channel), run straight over the bank in a column beside the M7
+supply straps that holds at most seven nets' guides, and jog on M6 on one of
+nine rows beyond the far pin, in turn, with M5 between that row and the pin.
+Bank 0's clock riser gets the same guides, since its 313 um detour set the
+hold window at the bank's ``cons_ready`` inputs (riser-probe-1).
+
 Detailed routing runs all the router's passes in one session on ten
-threads, and fails on an unrouted net. Passes that start again from a routed
-database stopped with DRT-1231, a pin without an access point on a net that
-an earlier pass had routed (top-route-d). The route repair stage can still
-run further passes on the routed database (``ROUTE_REPAIR_ITERATIONS``), and
-at its default of ``none`` passes the routing stage's database on.
-Violations that remain go to sign-off, whose routing and DRC checks list
-them.
+threads, and fails on an unrouted net. The router has no incremental mode:
+on a routed database its first pass takes every net from its guides again
+with the old wires in place (route-repair-probe-2), so the stage always
+starts from the global route. Violations that remain go to sign-off, whose routing and DRC
+checks list them.
+
+The route repair stage makes threshold swaps on the routed database. A
+first session extracts it, a second times that SPEF at both corners and
+lets ``repair_timing`` choose swaps from LVT to SLVT for setup, and a third
+makes those swaps on the routed database. The two flavours' abstracts are
+the same in every pin and obstruction, so no wire changes, whereas the
+resizer's own swaps take the wires of the swapped cells' nets out of the
+database (1,671 nets for 1,208 swaps in swap-probe-1).
 
 The ECO stage (``taimen_mbx-eco``, ``eco.tcl``, ``6_eco.odb``) repairs the
 routed database. A first session extracts it, and a second reads that SPEF at
@@ -863,9 +886,9 @@ the make rule lists it in ``6_eco_access_pins.txt``, whose pins' nets are
 routed again too, and runs the stage again, up to four times.
 
 The final stage reads the database named by ``TOP_FINAL_DB``: by default
-``6_route_repair``, the routing stage's database, which is the hand-off
-layout (top-final-g). The ECO stage ran on it as top-eco-f at commit 1d886db
-and left a worse layout (109 router markers against 53, -736.3 ps of setup
+``6_route_repair``, the routed database with its threshold swaps. The ECO
+stage ran on an earlier routed database as top-eco-f at commit 1d886db and
+left a worse layout (109 router markers against 53, -736.3 ps of setup
 against -513.0 ps on its extraction, ``runs/top_route.rst``), so it is not
 in the default chain; ``make taimen_mbx-final TOP_FINAL_DB=6_eco`` runs it
 and takes its database.

@@ -1596,6 +1596,69 @@ something.
      - 53
      - 26,212
      - 409.0 x 729.5
+   * - route-repair-probe-2
+     - 376 nets routed again on top-route-m's routed database, the 18 nets at its markers and the detoured crossings, with straight guides: stopped in the first pass at 21,298 markers at 20%, since the router takes every net from its guides again
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,212
+     - 409.0 x 729.5
+   * - crossing-probe-1
+     - routing stage with straight guides for 371 crossings, jogs on the pins' rows: stopped in the first pass at 8,058 markers at 10% (top-route-m 302)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,212
+     - 409.0 x 729.5
+   * - crossing-probe-2
+     - as crossing-probe-1 with the jogs free within 4.6 um of the pin on M2 to M6: stopped in the first pass at 26,701 markers at 20% (top-route-m 3,454)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,212
+     - 409.0 x 729.5
+   * - swap-probe-1
+     - threshold swaps alone on top-final-i's extraction: 1,208 swaps, -524.3 to -467.4 ps setup, hold unchanged; the resizer's swaps removed the wires of 1,671 nets, swaps on the routed database keep them
+     - -467.4
+     - -42,370
+     - -68.1
+     - \-
+     - 53
+     - 26,212
+     - 409.0 x 729.5
+   * - top-route-n
+     - routing stage on top-gr-z with straight guides for 371 bank crossings and bank 0's clock riser (jogs on nine rows beyond the far pin), 30 passes in 11,215 s (33.6 GB): 39 markers, 38 M6 shorts over the switch where jogs below its north pins ran inside it, one M2 spacing marker at bank 2's west edge; 1,848,398 um
+     - \-
+     - \-
+     - \-
+     - \-
+     - 39
+     - 26,212
+     - 409.0 x 729.5
+   * - top-final-j
+     - route repair stage on top-route-n (968 threshold swaps, SLVT 3.3%) and final stage, 741 s; figures on its extraction; supply points equal to the committed ones; no sign-off run
+     - -259.3
+     - -13,957
+     - -40.1
+     - \-
+     - 39
+     - 26,212
+     - 409.0 x 729.5
+   * - top-route-o
+     - routing stage with the jog rows clear of every partition, started from top-gr-z; running at the commit that records it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,212
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

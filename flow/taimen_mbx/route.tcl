@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 read_checkpoint $build/6_global_route.odb
 
 set block [ord::get_db_block]
+source $flow_dir/taimen_mbx/crossings.tcl
 set_thread_count 10
 set_routing_layers -signal M2-M7 -clock M4-M7
 

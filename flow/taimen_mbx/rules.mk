@@ -19,15 +19,15 @@ top_cts_inputs := build/taimen_mbx/4_place.odb $(views_taimen_mbx) $(settings_ta
   flow/taimen_mbx/cts_shift.tcl flow/taimen_mbx/obstacles.tcl
 top_global_route_inputs := build/taimen_mbx/5_cts.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/global_route.tcl \
   flow/taimen_mbx/obstacles.tcl
-top_route_inputs := build/taimen_mbx/6_global_route.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/route.tcl
-ROUTE_REPAIR_ITERATIONS ?= none
-top_route_repair_inputs := build/taimen_mbx/6_route.odb $(settings_taimen_mbx) flow/taimen_mbx/route_repair.tcl
+top_route_inputs := build/taimen_mbx/6_global_route.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/route.tcl \
+  flow/taimen_mbx/crossings.tcl
+top_route_repair_inputs := build/taimen_mbx/6_route.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/route_repair.tcl
 top_eco_inputs := build/taimen_mbx/6_route_repair.odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/eco.tcl flow/taimen_mbx/clock.tcl flow/taimen_mbx/eco_access_pins.txt flow/clock_slew.tcl \
   flow/taimen_mbx/obstacles.tcl flow/taimen_mbx/pin_ends.tcl
-# The final stage starts from the routing stage's database, the best routed database of the
-# current RTL (top-final-g). The ECO stage on it (top-eco-f) left 109 router markers against 53
-# and -736.3 ps of setup against -513.0 ps on its extraction (top-final-h), so it stays outside
-# the hand-off: TOP_FINAL_DB = 6_eco runs the stage and takes its database.
+# The final stage starts from the routed database with its threshold swaps. The ECO stage on an
+# earlier routed database (top-eco-f) left 109 router markers against 53 and -736.3 ps of setup
+# against -513.0 ps on its extraction (top-final-h), so it stays outside the hand-off:
+# TOP_FINAL_DB = 6_eco runs the stage and takes its database.
 TOP_FINAL_DB ?= 6_route_repair
 top_final_inputs := build/taimen_mbx/$(TOP_FINAL_DB).odb $(views_taimen_mbx) $(settings_taimen_mbx) flow/taimen_mbx/final.tcl \
   $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/7_final.gds)
@@ -117,15 +117,19 @@ build/taimen_mbx/6_route.odb: build/taimen_mbx/6_route.inputs
 	  > build/taimen_mbx/6_route.log 2>&1 || { tail -20 build/taimen_mbx/6_route.log; exit 1; }
 	@$(call unmatched,build/taimen_mbx/6_route.log)
 
-# The repair passes' count is part of the stage's inputs.
+# threshold swaps on the routed database: its extraction, the swaps' choice and the swaps, one
+# session each
 build/taimen_mbx/6_route_repair.inputs: $(top_route_repair_inputs) FORCE
-	@{ sha256sum $(top_route_repair_inputs); echo "iterations $(ROUTE_REPAIR_ITERATIONS)"; } > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+	@$(call record,$@,$(top_route_repair_inputs))
 
 build/taimen_mbx/6_route_repair.odb: build/taimen_mbx/6_route_repair.inputs
-	$(env_taimen_mbx) ROUTE_REPAIR_ITERATIONS=$(ROUTE_REPAIR_ITERATIONS) $(call run,taimen_mbx,route repair) \
-	  openroad -no_init -exit flow/taimen_mbx/route_repair.tcl \
+	$(env_taimen_mbx) EXTRACT=1 $(call run,taimen_mbx,route repair extraction) openroad -no_init -exit flow/taimen_mbx/route_repair.tcl \
+	  > build/taimen_mbx/6_route_repair_extract.log 2>&1 || { tail -20 build/taimen_mbx/6_route_repair_extract.log; exit 1; }
+	$(env_taimen_mbx) $(call run,taimen_mbx,route repair) openroad -no_init -exit flow/taimen_mbx/route_repair.tcl \
 	  > build/taimen_mbx/6_route_repair.log 2>&1 || { tail -20 build/taimen_mbx/6_route_repair.log; exit 1; }
 	@$(call unmatched,build/taimen_mbx/6_route_repair.log)
+	$(env_taimen_mbx) APPLY=1 $(call run,taimen_mbx,route repair swaps) openroad -no_init -exit flow/taimen_mbx/route_repair.tcl \
+	  > build/taimen_mbx/6_route_repair_apply.log 2>&1 || { tail -20 build/taimen_mbx/6_route_repair_apply.log; exit 1; }
 
 # ECO stage
 # The routed database is extracted in a session of its own, then repaired and routed again. A

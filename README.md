@@ -10,7 +10,7 @@ one switch partition `mbx_switch` routes stores to four bank partitions
 SystemVerilog, and the block is implemented in ASAP7 at 850 MHz with the
 project's own Yosys and OpenROAD scripts driven by make.
 
-![top level of the current RTL, the hand-off layout (top-final-g, the routing stage's database): banks 0 and 1 across the north with the M7 crossings over them, band N with the switch at the inner corner and the lanes round it, banks 2 and 3 in the west arm, the notch to the southeast](runs/taimen_mbx_final.png)
+![top level of the current RTL, the latest finished layout (top-final-j, with the bank crossings routed straight): banks 0 and 1 across the north with the M7 crossings over them, band N with the switch at the inner corner and the lanes round it, banks 2 and 3 in the west arm, the notch to the southeast](runs/taimen_mbx_final.png)
 
 The design is **not signed off**. Both partitions are routed clean with
 their GDS and final views, rebuilt from synthesis on a new machine with
@@ -21,19 +21,27 @@ RTL changed once after the first freeze, in the top level's APB block (a
 clear written during a configuration copy was lost), the top's scan
 segments follow the partition chains so that every partition pin keeps its
 RTL net, and the switch's grant budget is the plan's 676 ps. The top level
-was placed and routed again on these changes (top-route-l, 53 router
-markers at bank 2's west edge). Its ECO stage then ran to the end on that
-database (top-eco-f), with the supply pin rows at the banks' free edges
-blocked, and left a worse layout: 109 router markers and -736.3 ps of setup
-on its extraction (top-final-h). The hand-off layout is therefore the final
-stage on the routed database (top-final-g, the default of
-`make taimen_mbx-final`). The top's full sign-off on it, run again on the
-same layout rebuilt from an empty build folder (top-signoff-8), ends
-SIGNOFF OPEN, not signed off: it passes equivalence and the RTL check with
-every partition input compared, finds no DRC marker outside the stock
+was placed and routed again on these changes (top-route-l, top-route-m: 53
+router markers at bank 2's west edge, one VDD-VSS short). The top's last
+full sign-off (top-signoff-8, on top-final-i from an empty build folder)
+ends SIGNOFF OPEN, not signed off: it passes equivalence and the RTL check
+with every partition input compared, finds no DRC marker outside the stock
 blocks' rules and repeats the record, with the router's markers (routing
 and lvs), slack, slew, IR drop, clock slew and the bank's level open on
 their listed rows.
+
+Those markers came from the global router, which gives M7 over a partition
+about a third of its tracks and sent many bank crossings round bank 2's
+free west edge, where their M6 jogs met the bank's supply pins. The routing
+stage now routes every detoured two-pin crossing and bank 0's clock riser
+straight up M7 (`flow/taimen_mbx/crossings.tcl`), and the route repair
+stage makes threshold swaps on the routed database. The first such layout
+(top-route-n, top-final-j) has no marker on the banks' supply pins and
+reads -259.3 ps of setup and -40.1 ps of hold in the flow's timing, against
+-513.0 and -78.5 ps, but 38 of its 39 markers are M6 shorts over the switch,
+where jogs below its north pins ran inside it. The stage now keeps every
+jog clear of the partitions; that route (top-route-o) was running at this
+commit, and neither it nor top-final-j has a sign-off run.
 The work on the top's route is in `runs/top_route.rst` and the sign-off in `runs/top_signoff.rst`.
 
 ## Targets and results
@@ -50,8 +58,8 @@ uncertainties; before the clock tree the clock is ideal.
 | Credit back after consume | at most 6 cycles | 4 | function-3, every run |
 | Bank at 1.176 ns | met after routing | full sign-off without the ECO stage: -27.8 ps setup at SS (4 endpoints at the input clock gate's enable), -1.4 ps hold at FF (2 endpoints); routing 0 violations, DRC, LVS, grid, IR, power, equivalence and the RTL check pass; 54 slew misses; SIGNOFF OPEN with slack and electrical listed | bank-signoff-3, bank-signoff-7 |
 | Switch at 1.176 ns | met after routing | full sign-off after the ECO stage: +0.9 ps setup at SS, the grant budget of 676 ps met, +3.8 ps hold at FF; routing, DRC, LVS, grid, IR, clocks and electrical pass; SIGNOFF PASS | switch-signoff-7, switch-signoff-9 |
-| Top level at 1.176 ns | met after routing; -60 ps at placement | current RTL: -627.0 ps at placement, +3.2 ps after the tree stage, -223.1 ps at global route, -513.0 ps on the extracted route; full sign-off on the routed database (the hand-off): -512.8 / -376.4 / -292.4 ps at SS / TT / FF into lane 15's entry registers, output setup -192.3 ps on `inj_credit[59]`; the ECO stage's repairs reached -190.4 ps before its route but -736.3 ps after it (top-eco-f, top-final-h, not the hand-off) | top-place-s, top-cts-t, top-route-l, top-eco-f, top-final-h, top-signoff-7 |
-| Hold, SS and FF | met | switch +3.8 ps at FF; bank -1.4 ps at FF (2 endpoints); top -78.5 ps at FF into bank 0's `cons_ready[1]` (141 endpoints), -33.8 ps at SS on `inj_data[453]`, output hold -42.5 ps at FF on `cons_data[1546]`, shift hold -97.7 ps at FF on the scan hop out of the APB block; at `cons_ready` the window comes from the wire delay of bank 0's clock riser, and with half its resistance the miss would be -6.7 ps (riser-probe-1) | switch-signoff-9, bank-signoff-7, top-signoff-7, riser-probe-1 |
+| Top level at 1.176 ns | met after routing; -60 ps at placement | current RTL: -627.0 ps at placement, +3.2 ps after the tree stage, -223.1 ps at global route; last full sign-off (top-route-m): -512.8 / -376.4 / -292.4 ps at SS / TT / FF into lane 15's entry registers, output setup -192.3 ps on `inj_credit[59]`; with the crossings routed straight and threshold swaps, -259.3 ps at SS and -88.3 ps at FF in the flow's timing on the extraction, not signed off | top-place-s, top-cts-t, top-signoff-8, top-final-j |
+| Hold, SS and FF | met | switch +3.8 ps at FF; bank -1.4 ps at FF (2 endpoints); top -78.5 ps at FF into bank 0's `cons_ready[1]` (141 endpoints), -33.8 ps at SS on `inj_data[453]`, output hold -42.5 ps at FF on `cons_data[1546]`, shift hold -97.7 ps at FF on the scan hop out of the APB block (top-signoff-8); with bank 0's clock riser routed straight, -40.1 ps at bank 1's `cons_ready[1]` in the flow's timing, bank 0 no longer among the worst (top-final-j, not signed off) | switch-signoff-9, bank-signoff-7, top-signoff-8, riser-probe-1, top-final-j |
 | Clock balance across partition boundaries | within 30 ps | on the final SPEF of all three levels (top without the ECO stage's branch balance) 9 of 10 boundaries over 30 ps at SS, worst 98.0 ps from the switch into bank 3 (bank 3's boundary registers at 873.8 ps, the switch's at 970.4 ps), 6 at FF (106.4 ps into bank 0); a listed miss | clocks-s9 |
 | Port budgets (470/590/470/530 ps, APB 4.0 ns) | met at sign-off | input setup -512.8 ps (lane 15), output setup -192.3 ps (11 of 2,395 outputs at SS), output hold -42.5 ps at FF (181 outputs); port skew passes; clock pin slew 122.4 ps at TT at 119 pins | top-signoff-7 |
 | SLVT share | at most 28% of cells | bank 0.6%, switch 3.5%, top 1.2% of the final cells | targets-s5 |
@@ -90,8 +98,7 @@ sign-off run in both modes:
   `runs/bank_signoff.rst`.
 
 The top level on the current RTL was routed (top-route-l, 53 markers) and
-its final stage ran on the routed database (top-final-g), the hand-off
-layout. Its full sign-off (top-signoff-7, `runs/top_signoff.rst`)
+its final stage ran on the routed database (top-final-g). Its full sign-off (top-signoff-7, `runs/top_signoff.rst`)
 passes equivalence (6 items) and the RTL check (6 items) with every
 partition input compared, crossings, the bench, coverage, mutants, gate
 simulation, macros, grid, power and constraints, finds no DRC marker
@@ -114,24 +121,21 @@ OPEN on the listed rows.
 
 Open:
 
-- The top's routing and LVS: 53 router markers and one VDD-VSS short at
-  bank 2's west edge, where nets running up the bank's free strip jog onto
-  its supply pin rows. Blocking the strip (top-route-f, top-route-g) and
-  blocking each pin row in the ECO stage (top-eco-f) did not mend it: the
-  vertical demand along the strip and on M7 over the banks exceeds the
-  tracks there, so the crossings' placement has to change
-  (`runs/top_route.rst`).
+- The top's routing and LVS. The signed-off layout (top-route-m) has 53
+  router markers and one VDD-VSS short at bank 2's west edge. The layout
+  with straight crossings (top-route-n) has none there, but 38 M6 shorts
+  over the switch join VDD and VSS. The route with the jogs kept clear of
+  the partitions (top-route-o), its final stage and the top's full sign-off
+  on it are the next runs (`runs/top_route.rst`).
 - The top's ECO stage (`make taimen_mbx-final TOP_FINAL_DB=6_eco`, with
   `flow/taimen_mbx/pin_ends.tcl`) is in the tree but outside the hand-off:
   at commit 1d886db it left 109 markers and -736.3 ps of setup
-  (top-eco-f, top-final-h), because its 1,810 rerouted nets detour round the
-  full M7 columns over the banks.
-- Hold at bank 0's `cons_ready` inputs: the bank's clock pin is reached
-  through a 313 um riser wire whose delay is about the same at every corner,
-  against a reference register behind cells; halving that wire's
-  resistance would leave -6.7 ps (riser-probe-1). The kit allows no
-  double-width rule, so the riser must get shorter, which needs the top's
-  tree and route again.
+  (top-eco-f, top-final-h), because its 1,810 rerouted nets detoured round
+  the M7 columns over the banks that the global router counts as full.
+- Hold at the banks' `cons_ready` inputs: bank 0's clock riser now runs
+  straight (317 um before), and the worst is bank 1's (-40.1 ps), whose
+  riser still detours (269.5 um for 194.7 um), in the flow's timing of
+  top-final-j.
 - The top's setup into lanes 15, 14 and 4 and `inj_credit[59]`, slew, IR
   drop, clock slew and clock balance, as listed in `signoff/pending`.
 - Flat timing and the clock report on the final netlists (flat-s9,
@@ -152,7 +156,7 @@ Open items of the sign-off command and of the floorplan check stand in
     make mbx_bank-place          # synthesis to a placed database (also mbx_switch, taimen_mbx)
     make mbx_bank-final          # clock tree, routing, ECO (levels in ECO_LEVELS), fill, extraction and GDS
     make mbx_bank-views          # the partition's abstract and its slow, typical and fast Liberty
-    make taimen_mbx-final        # the top's hand-off layout from its routed database; TOP_FINAL_DB=6_eco adds the ECO stage
+    make taimen_mbx-final        # the top's layout: route, threshold swaps on the routed database, final stage; TOP_FINAL_DB=6_eco adds the ECO stage
     make check-floorplan-mbx_bank
     make -j2 checks              # the project's own checks (doc/checks.rst)
     make early                   # signoff --early at every level
