@@ -1651,7 +1651,7 @@ something.
      - 26,212
      - 409.0 x 729.5
    * - top-route-o
-     - routing stage with the jog rows clear of every partition, started from top-gr-z: 27,014 markers after the first pass (top-route-m 27,082, top-route-n 32,451); running at the commit that records it
+     - routing stage with the jog rows clear of every partition, started from top-gr-z: 27,014 markers after the first pass (top-route-m 27,082, top-route-n 32,451), 30 after the seventh (top-route-m 273); running at the commit that records it
      - \-
      - \-
      - \-
