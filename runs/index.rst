@@ -1651,12 +1651,12 @@ something.
      - 26,212
      - 409.0 x 729.5
    * - top-route-o
-     - routing stage with the jog rows clear of every partition, started from top-gr-z: 27,014 markers after the first pass (top-route-m 27,082, top-route-n 32,451), 30 after the seventh (top-route-m 273); running at the commit that records it
+     - routing stage with the jog rows clear of every partition, started from top-gr-z, 30 passes in 11,131 s (49.0 GB): 27,014 markers after the first pass (top-route-m 27,082), 1 at the end, an M2 spacing marker of net9359 at bank 2's west edge; 1,847,333 um; route repair stage on it: 948 swaps, -321.5 to -268.1 ps setup, hold -34.1 ps
+     - -268.1
+     - -16,227
+     - -34.1
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 1
      - 26,212
      - 409.0 x 729.5
 

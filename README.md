@@ -40,8 +40,10 @@ stage makes threshold swaps on the routed database. The first such layout
 reads -259.3 ps of setup and -40.1 ps of hold in the flow's timing, against
 -513.0 and -78.5 ps, but 38 of its 39 markers are M6 shorts over the switch,
 where jogs below its north pins ran inside it. The stage now keeps every
-jog clear of the partitions; that route (top-route-o) was running at this
-commit, and neither it nor top-final-j has a sign-off run.
+jog clear of the partitions, and that route (top-route-o) ends with one
+marker, an M2 spacing marker of a west strip net at bank 2's edge, and none
+on a supply net; its final stage and sign-off are the next runs, and
+neither it nor top-final-j has a sign-off run.
 The work on the top's route is in `runs/top_route.rst` and the sign-off in `runs/top_signoff.rst`.
 
 ## Targets and results
@@ -125,8 +127,9 @@ Open:
   router markers and one VDD-VSS short at bank 2's west edge. The layout
   with straight crossings (top-route-n) has none there, but 38 M6 shorts
   over the switch join VDD and VSS. The route with the jogs kept clear of
-  the partitions (top-route-o), its final stage and the top's full sign-off
-  on it are the next runs (`runs/top_route.rst`).
+  the partitions (top-route-o) ends with one M2 spacing marker at bank 2's
+  west edge and no marker on a supply net; its final stage and the top's
+  full sign-off on it are the next runs (`runs/top_route.rst`).
 - The top's ECO stage (`make taimen_mbx-final TOP_FINAL_DB=6_eco`, with
   `flow/taimen_mbx/pin_ends.tcl`) is in the tree but outside the hand-off:
   at commit 1d886db it left 109 markers and -736.3 ps of setup
