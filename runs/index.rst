@@ -1659,6 +1659,15 @@ something.
      - 1
      - 26,212
      - 409.0 x 729.5
+   * - top-final-k
+     - final stage on top-route-o after its route repair stage, 763 s; figures on its extraction; supply points equal to the committed ones; no sign-off run yet
+     - -256.2
+     - -13,170
+     - -41.7
+     - \-
+     - 1
+     - 26,212
+     - 409.0 x 729.5
 
 The cell counts are those of synthesis (the top's own cells, partitions
 aside). Hold before the clock tree is not repaired and is not a sign-off

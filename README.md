@@ -10,7 +10,7 @@ one switch partition `mbx_switch` routes stores to four bank partitions
 SystemVerilog, and the block is implemented in ASAP7 at 850 MHz with the
 project's own Yosys and OpenROAD scripts driven by make.
 
-![top level of the current RTL, the latest finished layout (top-final-j, with the bank crossings routed straight): banks 0 and 1 across the north with the M7 crossings over them, band N with the switch at the inner corner and the lanes round it, banks 2 and 3 in the west arm, the notch to the southeast](runs/taimen_mbx_final.png)
+![top level of the current RTL, the latest finished layout (top-final-k, with the bank crossings routed straight): banks 0 and 1 across the north with the M7 crossings over them, band N with the switch at the inner corner and the lanes round it, banks 2 and 3 in the west arm, the notch to the southeast](runs/taimen_mbx_final.png)
 
 The design is **not signed off**. Both partitions are routed clean with
 their GDS and final views, rebuilt from synthesis on a new machine with
@@ -42,8 +42,9 @@ reads -259.3 ps of setup and -40.1 ps of hold in the flow's timing, against
 where jogs below its north pins ran inside it. The stage now keeps every
 jog clear of the partitions, and that route (top-route-o) ends with one
 marker, an M2 spacing marker of a west strip net at bank 2's edge, and none
-on a supply net; its final stage and sign-off are the next runs, and
-neither it nor top-final-j has a sign-off run.
+on a supply net. Its final stage (top-final-k) reads -256.2 ps of setup and
+-41.7 ps of hold in the flow's timing. The top's full sign-off on it is the
+next run; neither it nor top-final-j has one.
 The work on the top's route is in `runs/top_route.rst` and the sign-off in `runs/top_signoff.rst`.
 
 ## Targets and results
@@ -128,8 +129,8 @@ Open:
   with straight crossings (top-route-n) has none there, but 38 M6 shorts
   over the switch join VDD and VSS. The route with the jogs kept clear of
   the partitions (top-route-o) ends with one M2 spacing marker at bank 2's
-  west edge and no marker on a supply net; its final stage and the top's
-  full sign-off on it are the next runs (`runs/top_route.rst`).
+  west edge and no marker on a supply net; the top's full sign-off on its final
+  stage (top-final-k) is the next run (`runs/top_route.rst`).
 - The top's ECO stage (`make taimen_mbx-final TOP_FINAL_DB=6_eco`, with
   `flow/taimen_mbx/pin_ends.tcl`) is in the tree but outside the hand-off:
   at commit 1d886db it left 109 markers and -736.3 ps of setup
